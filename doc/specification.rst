@@ -1,0 +1,495 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Dolomite-FDEC design specification
+.. ----------------------------------------------------------------------------
+
+==============================
+Dolomite-FDEC Specification
+==============================
+
+1. Design
+=========
+
+Dolomite-FDEC is the PAM-16 frame decoder of an HDBaseT extender receiver,
+built in IHP SG13G2 for 133.3 MHz. Four lanes of equalized samples enter at
+two samples per lane and symbol-clock cycle. Each lane slices its samples,
+deinterleaves them and corrects the two coded bit levels with Chase decoders.
+The top level merges the four lanes, removes parity, descrambles, finds frames
+and extracts packets through a packet buffer onto a 128-bit valid/ready bus.
+Registers are reached in-band through packets addressed to the decoder, and
+read replies leave as status packets on the same bus.
+
+The design is one top level, ``fdec``, with four instances (``u_lane0`` to
+``u_lane3``) of one hardened partition, ``fdec_lane``. Ports and registers are
+listed in the interface document. This document defines the behaviour and the
+arithmetic exactly, and the reference model in ``model/`` follows it bit for
+bit.
+
+1.1 Rates
+---------
+
+The rates follow from the clock and the block size, as shown below.
+
+=============================  ==============================================
+Quantity                       Value
+=============================  ==============================================
+clk_sym                        133.33 MHz (7.5 ns)
+Symbols per lane and cycle     2, so 8 per cycle over four lanes
+Coded bits per symbol          2 (levels 0 and 1), 2 uncoded (levels 2 and 3)
+Interleaver block              1,024 symbols per lane, 512 clk_sym cycles
+Payload per block              4 lanes x 16 codewords x 242 bits = 15,488
+Frame                          121 words of 128 bits = one block
+Packet words per frame         120 (word 0 is the frame header)
+Line rate of packet words      120 x 128 bits / 512 cycles = 4,000 Mbit/s
+Output slots per frame         128 (one word per clk_pkt cycle)
+=============================  ==============================================
+
+2. Line Format
+==============
+
+The transmitter builds the line in the order of this section: packets, the
+packet stream, frames, scrambling, distribution over lanes and codewords,
+extended Hamming encoding, interleaving and PAM-16 mapping. The decoder undoes
+each step in reverse.
+
+2.1 Packets
+-----------
+
+A packet is one header word, its payload, and a CRC-32, padded to whole
+128-bit words. Bytes are numbered from 0 within a word, and byte n of a word
+is bits [8n+7:8n]. The header word is laid out as follows.
+
+========  ===========  =====================================================
+Bits      Field        Meaning
+========  ===========  =====================================================
+[2:0]     type         0 video, 1 audio, 2 Ethernet, 3 control, 4 status,
+                       5 idle, 6 and 7 reserved (carried as data)
+[7:3]     reserved     0
+[15:8]    destination  0xFD addresses the decoder's registers
+[31:16]   length       Payload bytes L, 0 to 2,028
+[47:32]   sequence     Transmitter's count, carried unchanged
+[127:48]  reserved     0
+========  ===========  =====================================================
+
+The packet has W = 1 + ceil((L + 4) / 16) words, so W is 2 to 128. The
+payload follows the header from byte 0 of word 1. Bytes 12 to 15 of the last
+word hold the CRC, least significant byte first, and the bytes between the
+payload and the CRC are zero. These pad bytes are counted by ``pkt_empty``,
+which is 16 x (W - 1) - L - 4.
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final inversion). It covers every byte of the packet ahead
+of the CRC field, padding included, in byte order with each byte least
+significant bit first. A decoder therefore checks whole words, and bytes 0 to
+11 of the last word.
+
+A length above 2,028 is a header error (section 4.6). Idle packets (type 5)
+fill the line when the transmitter has no data, and are discarded by the
+decoder after their CRC.
+
+2.2 Frames
+----------
+
+The packet stream is the concatenation of all packets. It fills words 1 to
+120 of consecutive frames, so packets may span frames. Word 0 of every frame
+is the frame header, shown below.
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+[63:0]     sync        0xC3A50F96E14B7D28
+[70:64]    offset      Index (1 to 120) of the first packet header that
+                       starts in this frame, or 0 when none starts in it
+[127:71]   reserved    0
+=========  ==========  ======================================================
+
+2.3 Scrambling
+--------------
+
+The 15,488 bits of a frame form a serial stream, bit k being bit (k mod 128)
+of word (k div 128). The stream is scrambled by x^58 + x^39 + 1 in the
+self-synchronizing form s[k] = d[k] ^ s[k-39] ^ s[k-58], and descrambled by
+d[k] = s[k] ^ s[k-39] ^ s[k-58]. The history is zero at the start of every
+frame (s[k] = 0 for k < 0), so that each frame descrambles on its own and no
+error carries over a gap in the stream.
+
+2.4 Distribution over Lanes
+---------------------------
+
+The scrambled frame is cut into 16 codeword slots of 968 bits. Slot c carries
+codeword c of every lane. Each slot is cut into 8 groups of 8 symbol positions
+(group t holds positions 8t to 8t+7), and each group is taken lane by lane,
+lane 0 first. For one lane and group, positions are taken in order, and for
+each position i the bits v0, v1, v2 and v3 of its symbol are taken in that
+order, leaving out v0 and v1 where i is a parity position (section 2.5).
+
+The group sizes therefore repeat in every slot, as shown below.
+
+=====  ======================  ====================
+Group  Parity positions        Payload bits (4 lanes)
+=====  ======================  ====================
+0      0, 1, 2, 4              96
+1      8                       120
+2      16                      120
+3      none                    128
+4      32                      120
+5-7    none                    128 each
+=====  ======================  ====================
+
+2.5 Extended Hamming Code
+-------------------------
+
+Levels 0 and 1 of each lane and slot carry one extended Hamming (64,57)
+codeword each, v0 on level 0 and v1 on level 1. Bit position i of the codeword
+is symbol position i. Positions 0, 1, 2, 4, 8, 16 and 32 are parity, and the
+57 other positions carry data in increasing order. The syndrome S of a word w
+is the XOR of every index i (1 to 63) with w[i] = 1, and its parity P is the
+XOR of all 64 bits. The encoder sets positions 1 to 32 so that S = 0 and
+position 0 so that P = 0.
+
+2.6 Interleaver
+---------------
+
+Symbol s (0 to 1,023) of a lane's block carries bit position i = s div 16 of
+codeword c = s mod 16. Symbols are sent two per clk_sym cycle, s = 2j on
+``sample_a`` and s = 2j + 1 on ``sample_b`` in cycle j, and
+``rx_block_start`` is high in cycle 0.
+
+2.7 PAM-16 Mapping
+------------------
+
+A symbol's value v = {v3, v2, v1, v0} (0 to 15) is sent as level v at the
+amplitude 64v - 480 in units of the 10-bit sample. The transmitter's precoder
+reduces the amplitude modulo 1,024, so the received sample is a 10-bit two's
+complement value that wraps. Lanes may arrive up to 16 clk_sym cycles apart.
+
+3. Lane
+=======
+
+3.1 Slicer and Demapper
+-----------------------
+
+Both samples of a cycle are sliced in parallel. Where ``cfg_invert`` is set,
+the sample is negated modulo 1,024 first. The position p = (sample + 480) mod
+1,024 is an unsigned 10-bit value in which level v sits at 64v.
+
+The LLR of bit 0 uses r = p mod 128, d0 = min(r, 128 - r) and d1 = |r - 64|.
+The LLR of bit 1 uses r = p mod 256, d0 = min(r, |r - 64|, 256 - r) and
+d1 = min(|r - 128|, |r - 192|). In both cases
+LLR = clamp(floor((d1 - d0) / 4), -15, 15), a 5-bit two's complement value.
+A positive LLR favours a 0. The hard decision is 1 where the LLR is negative
+and 0 otherwise, and the reliability is |LLR| (0 to 15).
+
+The folded sample is f = p div 16 (6 bits). Once the corrected bits b0 and b1
+are known, the upper bits are u = {v3, v2} = ((f - 4b + 8) mod 64) div 16
+with b = 2b1 + b0, so the symbol is v = 4u + b.
+
+Each symbol is stored as 16 bits: LLR of bit 0 in [4:0], LLR of bit 1 in
+[9:5] and the folded sample in [15:10].
+
+3.2 Deinterleaver Write
+-----------------------
+
+The write side counts pairs j from 0 to 511 from ``rx_block_start``. A bank
+holds one block in two SRAMs. The word holding bits 2m and 2m+1 of codeword c
+(m = 0 to 31) is in SRAM (m + c) mod 2 of the bank at address 16c + (m div
+2), bit 2m in [15:0] and bit 2m+1 in [31:16]. Pair j holds positions i = j
+div 8 of codewords c = 2(j mod 8) and c + 1, which lie in different SRAMs, so
+each cycle writes one half word into each SRAM under a bit mask.
+
+A block starts only on ``rx_block_start``. It is complete after its 512th pair,
+and its bank's completion toggle (a level, never a pulse) then changes. The
+writer then switches banks and waits for the next start, which in steady
+state comes in the very next cycle. A start during a block abandons that block
+without a completion and restarts the same bank at pair 0. While the clk_sym
+reset is asserted no write takes place and both toggles are 0.
+
+3.3 Deinterleaver Read
+----------------------
+
+The read side runs on clk_dec and sees both toggles through two-stage
+synchronizers. Reading a bank takes 256 cycles: codewords 0 to 15 in turn, and
+for each codeword words k = 0 to 15, one word from each SRAM at address
+16c + k. Each cycle thus delivers positions 4k to 4k+3 of codeword c, four
+symbols of 16 bits, to both decoders and to the re-slicer.
+
+A toggle that differs from its last-seen value marks a completion. A read
+starts only when the reader is idle in the cycle in which the completion is
+seen. A completion seen while a read is running is skipped, and its last-seen
+value is updated. After the clk_dec reset is released the reader waits four
+cycles, so that the synchronizers have been refilled from the clk_sym
+toggles, then loads both last-seen values and only then looks for
+completions. A read therefore never starts on a completion that happened
+before the release.
+
+3.3.1 Margin of the read window
+...............................
+
+A bank completes at cycle T (clk_sym). The other bank is written from T to
+T + 512, and the block after that rewrites this bank from T + 512, codeword
+14 and 15 word 0 at T + 519. Codeword 15 word 0 is read 480 clk_sym cycles
+after the read starts, so the read must start by T + 38. The synchronizer and
+the reader's own stage add at most 8 clk_sym cycles, which leaves 30 cycles of
+margin.
+
+3.4 Chase Decoder
+-----------------
+
+Each lane has two decoders, one for bit level 0 and one for level 1. A
+decoder loads one codeword in 16 cycles (four positions a cycle), keeping the
+hard decisions, the reliabilities, the syndrome and parity of the hard word,
+and the five least reliable positions. The least reliable positions are the
+five with the smallest reliability, a lower position winning a tie, in order
+LRP0 (least reliable) to LRP4.
+
+During the next 16 cycles, while the following codeword loads, the first
+``CHASE_PATTERNS`` test patterns of the list below are evaluated in
+parallel. Index 0 flips nothing, 1 to 5 flip one position, 6 to 15 two, 16 to
+25 three, 26 to 30 four and 31 all five. Within a weight the sets are in
+lexicographic order of LRP index, so index 6 is {0,1}, index 15 is {3,4},
+index 16 is {0,1,2} and index 30 is {1,2,3,4}.
+
+For each pattern, w is the hard word with the pattern's positions flipped. If
+P(w) = 1, position S(w) is flipped as well (S = 0 flips position 0). If P(w) =
+0 and S(w) = 0, nothing more is flipped. If P(w) = 0 and S(w) is not 0, the
+pattern is invalid. The metric is the sum of the reliabilities of every
+position in which the result differs from the hard word. The valid pattern
+with the smallest metric wins, the lower index winning a tie. Pattern 1 or
+pattern 0 is always valid, so a winner always exists.
+
+The decoder reports two events for each codeword: corrected (the output
+differs from the hard word) and double detected (the hard word has S not 0
+and P = 0). With ``cfg_chase_en`` clear, the output is the hard word, corrected
+is never reported and double detected still is.
+
+The corrected codeword leaves the decoder four positions a cycle, in position
+order, so a decoder accepts one codeword every 16 cycles at full load.
+
+3.5 Re-slicer and Lane Output
+-----------------------------
+
+The re-slicer delays the folded samples to meet the decoders' output and forms
+each symbol v from its corrected bits as in section 3.1. The lane output packs
+eight symbols (positions 8g to 8g+7 of a codeword, symbol n in
+``out_data[4n+3:4n]``) per clk_pkt period and loads ``out_valid``,
+``out_start`` and ``out_data`` only at the end of a clk_dec cycle in which
+``pkt_phase`` is high. ``out_start`` marks the first word of a block (codeword
+0, positions 0 to 7). A block leaves as 128 consecutive words.
+
+The codeword events are loaded the same way: ``sts_corrected[l]`` and
+``sts_double[l]`` are high for one clk_pkt period for each event of the
+decoder of level l.
+
+While the clk_dec reset is asserted, ``out_valid``, ``out_start`` and the
+event outputs are 0.
+
+4. Top
+======
+
+4.1 Merge
+---------
+
+The merge captures each lane's outputs on clk_pkt and writes its words into a
+deskew FIFO of 8 words from its ``out_start``. The first ``out_start`` of any
+lane opens a window of 6 clk_pkt cycles (16 clk_sym cycles of lane skew, one
+cycle of output phase and one of synchronizer jitter). A block is accepted
+when all four starts fall within that window, and the four FIFOs are then read
+in lock step for 128 words. Otherwise the block is dropped and the merge
+re-arms, which is counted. A lane whose ``out_valid`` falls during an accepted
+block, and the loss of frame lock, also drop the block and re-arm.
+
+4.2 Gear
+--------
+
+The gear removes the parity bits of each group as in section 2.4 and appends
+the remaining 96, 120 or 128 bits above those it already holds. It emits a
+128-bit word whenever it holds 128 bits or more, and marks the first word of
+each block as word 0 of a frame. A block gives exactly 121 words. A drop in
+the merge clears the gear.
+
+4.3 Descrambler
+---------------
+
+The descrambler processes one 128-bit word a cycle as in section 2.3, with
+its history cleared at word 0 of every frame.
+
+4.4 Framer
+----------
+
+The framer compares bits [63:0] of word 0 with the sync pattern. It is locked
+after two frames in a row with a correct pattern, and loses lock after three
+frames in a row with a wrong one, or on a drop in the merge while unlocked. A
+loss of lock is counted. Packets are parsed only while locked.
+
+4.5 Packet Parsing
+------------------
+
+The parser follows the packet stream through words 1 to 120 of each frame.
+On gaining lock it waits for the offset of the frame that completed the lock.
+At word 0 of every frame it compares the offset with the position at which it
+expects the next header. When they differ, an open packet is closed with
+``pkt_eop`` and ``pkt_error``, the mismatch is counted as an alignment error,
+and parsing resumes at the offset (or at the next frame with a non-zero
+offset). One wrong length therefore loses at most the rest of one frame.
+
+At a header the parser takes W from the length and treats the packet in one
+of these ways:
+
+* a length above 2,028 is counted as an alignment error, and the parser waits
+  for the next frame's offset;
+* an idle packet is checked and discarded;
+* a control packet to destination 0xFD is a register packet (section 4.8);
+* any other packet is admitted to the buffer when the buffer has at least W
+  free words at the header, and is otherwise dropped whole and counted.
+
+The CRC is checked in cut-through. An admitted packet's words are written as
+they arrive, and its last word carries ``pkt_eop`` with ``pkt_error`` set
+when the CRC failed, which is counted.
+
+A packet is cut off by a drop in the merge, a loss of lock, a reset of the
+clk_dec domain seen through the lanes, or an alignment error. The parser then
+writes one more word (zero data) marked end and error into the buffer, so the
+output closes the packet with ``pkt_eop`` and ``pkt_error``. Its admission had
+reserved at least that word.
+
+4.6 Buffer
+----------
+
+The buffer is a FIFO of 256 words of 128 bits in the four top SRAMs, written
+on port A and read on port B, both on clk_pkt. Beside each word, registers
+hold its end and error marks. Free space is 256 less the words written and not
+yet read, less the words reserved by an admitted packet that is still
+arriving.
+
+4.7 Output
+----------
+
+The output sends packets on ``pkt_data`` with ``pkt_valid``, holding each word
+until ``pkt_ready`` is high. At each packet boundary it sends a pending status
+packet first, and otherwise the next data packet from the buffer.
+``pkt_sop`` marks a header word, and ``pkt_type`` gives the header's type for
+every word of the packet. At ``pkt_eop``, ``pkt_empty`` gives the pad bytes of
+the last word (0 for a packet closed by a cut-off) and ``pkt_error`` the
+result of the CRC or the cut-off. Data packets leave exactly as on the line.
+
+A receiver that sees ``pkt_sop`` while a packet is open must close the open
+packet as an error. This happens only after the clk_pkt reset cuts a packet
+off at the output itself.
+
+4.8 Register Access
+-------------------
+
+A register packet has length 8, so two words. Word 1 holds the access, shown
+below.
+
+=========  =======  ===========================================================
+Bits       Field    Meaning
+=========  =======  ===========================================================
+[7:0]      op       0x01 write, 0x02 read
+[15:8]     address  Register address
+[31:16]    tag      Echoed in the reply
+[63:32]    data     Write data
+=========  =======  ===========================================================
+
+The packet is held until its CRC has been checked and is applied only if the
+CRC passes. A register packet with another length or op, or a failed CRC, is
+consumed without effect and counted. A read queues a reply, and a read that
+finds the two-entry reply queue full is consumed without a reply and
+counted. The reply is a status packet of two words: a header of type 4,
+destination 0x00, length 8 and the count of status packets sent as its
+sequence, then a word with op 0x02, the address, the tag and the data read in
+the layout above, and the CRC.
+
+5. Clocks and Resets
+====================
+
+5.1 Clocks
+----------
+
+``clk_sym`` passes a scan clock multiplexer and drives a two-bit counter at
+the clk_sym root. clk_dec is the inverse of the counter's bit 0 and clk_pkt
+the inverse of bit 1, each taken from its register through a clock buffer
+and its own scan multiplexer. Both divided clocks therefore rise together, on
+a clk_sym rising edge, when the counter passes from 3 to 0. ``clk_pkt_out``
+is a forwarded copy of clk_pkt from its own branch. In the shift mode every
+clock is ``scan_clk``.
+
+``pkt_phase`` is a clk_dec register that is high in every clk_dec cycle that
+begins with a rising edge of clk_pkt.
+
+5.2 Resets
+----------
+
+Each domain has its own reset port, and each is synchronized at the top and
+sent to each region through one retiming register, then forced inactive by
+``scan_mode``. The clk_sym reset asserts the clk_dec and clk_pkt resets as
+well.
+
+``rst_sym_n`` is asserted asynchronously and released in step with clk_sym.
+The counter stops after its next whole period, both divided clocks low, with
+no runt pulse, and a counter reset follows four clk_sym cycles later to settle
+it from any starting state. After release the first edges of clk_dec and
+clk_pkt rise together with a clk_sym edge.
+
+``rst_dec_n`` and ``rst_pkt_n`` are synchronized on both edges to their own
+running clock, so that a domain in reset changes its outputs only on its own
+clock edges and the running neighbours never sample an asynchronous change.
+
+What a reset of one domain alone does is shown below.
+
+==============  ==================================================  ===========================================================
+Reset           Domain in reset                                     Neighbours
+==============  ==================================================  ===========================================================
+rst_sym_n       Every domain. Writes stop, clocks stop low          Not applicable
+rst_dec_n       Lane readers and decoders. out_ and sts_ are 0      Writers go on. The merge drops the block, packets are cut
+                                                                    off. The reader waits for a completion after release
+rst_pkt_n       Merge, packet logic, buffer, registers, output.     Lanes go on. cfg_ returns to its reset value. The
+                ``pkt_valid`` is 0 and ``pkt_ready`` is ignored     merge takes data again from the next four block starts
+==============  ==================================================  ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+6. Test
+=======
+
+Every register is a scan register. Clock gates use the scan enable on their
+test pin. Each lane has four chains and the top four, each of at most 1,000
+registers, stitched by location after placement. A chain stays in one clock
+domain or crosses it through a lockup latch, and no chain ends on a
+synchronizer's first stage.
+
+7. Sizes and Margins
+====================
+
+7.1 Area
+--------
+
+The estimate below assumes about 19 um2 a cell with scan registers and a start
+utilization of 52%.
+
+==========  ======  =========  =========  ============
+Level       Cells   Cell area  SRAM area  Core at 52%
+==========  ======  =========  =========  ============
+fdec_lane   17,000  0.32 mm2   0.385 mm2  1.36 mm2
+Top band    13,000  0.25 mm2   0.385 mm2  1.22 mm2
+==========  ======  =========  =========  ============
+
+7.2 Latency
+-----------
+
+Latency is counted in clk_sym cycles from the cycle in which a sample enters
+to the output word that carries its last payload bit, with ``pkt_ready``
+high. The worst sample is position 0 of codeword 15, written in cycle 7 of its
+block and read in cycle 992.
+
+=================================================  ======
+Stage                                              Cycles
+=================================================  ======
+Input registers and slicer                         8
+Deinterleaver                                      990
+Chase load and evaluation                          64
+Lane output and capture                            8
+Deskew                                             16
+Gear, descrambler, framer, CRC, buffer and output  64
+Total (limit 1,200)                                1,150
+=================================================  ======
