@@ -6,7 +6,7 @@ package fdec_pkg;
 
   // Sizing
   localparam int CHASE_PATTERNS = 16;
-  localparam int CHASE_LATENCY  = 40;
+  localparam int CHASE_LATENCY  = 20;
 
   // Lane symbol store
   localparam int SAMPLE_BITS = 10;
