@@ -5,7 +5,7 @@
 package fdec_pkg;
 
   // Sizing
-  localparam int CHASE_PATTERNS = 16;
+  localparam int CHASE_PATTERNS = 32;
   localparam int CHASE_LATENCY  = 20;
 
   // Lane symbol store
