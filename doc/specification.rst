@@ -83,7 +83,7 @@ of the CRC field, padding included, in byte order with each byte least
 significant bit first. A decoder therefore checks whole words, and bytes 0 to
 11 of the last word.
 
-A length above 2,028 is a header error (section 4.6). Idle packets (type 5)
+A length above 2,028 is a header error (section 4.5). Idle packets (type 5)
 fill the line when the transmitter has no data, and are discarded by the
 decoder after their CRC.
 
@@ -198,11 +198,14 @@ div 8 of codewords c = 2(j mod 8) and c + 1, which lie in different SRAMs, so
 each cycle writes one half word into each SRAM under a bit mask.
 
 A block starts only on ``rx_block_start``. It is complete after its 512th pair,
-and its bank's completion toggle (a level, never a pulse) then changes. The
-writer then switches banks and waits for the next start, which in steady
-state comes in the very next cycle. A start during a block abandons that block
-without a completion and restarts the same bank at pair 0. While the clk_sym
-reset is asserted no write takes place and both toggles are 0.
+and its bank's completion toggle (a level, never a pulse) changes at the edge
+that writes that pair. The writer then switches banks and waits for the next
+start, which in steady state comes in the very next cycle. A start during a
+block, up to and including the cycle that would carry pair 511, abandons that
+block without a completion and restarts the same bank at pair 0. While the
+clk_sym reset is asserted no write takes place and both toggles are 0. Each
+symbol is written to both halves of the SRAM data word, and the active-high bit
+mask selects the half.
 
 3.3 Deinterleaver Read
 ----------------------
@@ -214,12 +217,15 @@ for each codeword words k = 0 to 15, one word from each SRAM at address
 symbols of 16 bits, to both decoders and to the re-slicer.
 
 A toggle that differs from its last-seen value marks a completion. A read
-starts only when the reader is idle in the cycle in which the completion is
-seen. A completion seen while a read is running is skipped, and its last-seen
-value is updated. After the clk_dec reset is released the reader waits four
+starts in the cycle after the completion is seen, and only when the reader is
+idle in that cycle. The last cycle of a read (address 255) counts as idle,
+because at full load the next completion is seen exactly 256 cycles after the
+previous one. A completion seen while a read is running is skipped, and its
+last-seen value is updated. Were both toggles ever to change in one cycle,
+bank 0 would be read and bank 1 skipped. After the clk_dec reset is released the reader waits four
 cycles, so that the synchronizers have been refilled from the clk_sym
-toggles, then loads both last-seen values and only then looks for
-completions. A read therefore never starts on a completion that happened
+toggles. The last-seen values follow the synchronizers through the wait, and
+completions count from the fifth cycle. A read therefore never starts on a completion that happened
 before the release.
 
 3.3.1 Margin of the read window
@@ -257,28 +263,45 @@ position in which the result differs from the hard word. The valid pattern
 with the smallest metric wins, the lower index winning a tie. Pattern 1 or
 pattern 0 is always valid, so a winner always exists.
 
+A pattern whose extra flip lands on one of its own positions gives the same
+word and metric as a lower-index pattern without that position, so it never
+wins, and the decoder need not correct its metric.
+
 The decoder reports two events for each codeword: corrected (the output
 differs from the hard word) and double detected (the hard word has S not 0
 and P = 0). With ``cfg_chase_en`` clear, the output is the hard word, corrected
-is never reported and double detected still is.
+is never reported and double detected still is. ``cfg_chase_en`` is sampled
+once for each codeword, when its decision is taken, two cycles after its last
+group. An LLR of -16 cannot come from the slicer, and would count as a hard 1
+of reliability 0.
 
 The corrected codeword leaves the decoder four positions a cycle, in position
-order, so a decoder accepts one codeword every 16 cycles at full load.
+order, each group ``CHASE_LATENCY`` (20) clk_dec cycles after it entered, so a
+decoder accepts one codeword every 16 cycles at full load. A reset drops every
+codeword in flight.
 
 3.5 Re-slicer and Lane Output
 -----------------------------
 
 The re-slicer delays the folded samples to meet the decoders' output and forms
-each symbol v from its corrected bits as in section 3.1. The lane output packs
+each symbol v from its corrected bits as in section 3.1. Only bits [5:2] of the
+folded sample are kept after the SRAM, and u = ((f[5:2] - b + 2) mod 16) div 4,
+which equals the rule of section 3.1. The lane output packs
 eight symbols (positions 8g to 8g+7 of a codeword, symbol n in
 ``out_data[4n+3:4n]``) per clk_pkt period and loads ``out_valid``,
 ``out_start`` and ``out_data`` only at the end of a clk_dec cycle in which
 ``pkt_phase`` is high. ``out_start`` marks the first word of a block (codeword
 0, positions 0 to 7). A block leaves as 128 consecutive words.
 
+A read may start in any clk_dec cycle. When a block's first group arrives in a
+``pkt_phase`` cycle, the lane output passes the whole block through one extra
+register, so that groups 2g and 2g+1 always complete word g at a ``pkt_phase``
+cycle. ``out_data`` is 0 whenever ``out_valid`` is 0.
+
 The codeword events are loaded the same way: ``sts_corrected[l]`` and
 ``sts_double[l]`` are high for one clk_pkt period for each event of the
-decoder of level l.
+decoder of level l, one clk_pkt period before the first word of its
+codeword.
 
 While the clk_dec reset is asserted, ``out_valid``, ``out_start`` and the
 event outputs are 0.
@@ -292,11 +315,16 @@ event outputs are 0.
 The merge captures each lane's outputs on clk_pkt and writes its words into a
 deskew FIFO of 8 words from its ``out_start``. The first ``out_start`` of any
 lane opens a window of 6 clk_pkt cycles (16 clk_sym cycles of lane skew, one
-cycle of output phase and one of synchronizer jitter). A block is accepted
-when all four starts fall within that window, and the four FIFOs are then read
-in lock step for 128 words. Otherwise the block is dropped and the merge
-re-arms, which is counted. A lane whose ``out_valid`` falls during an accepted
-block, and the loss of frame lock, also drop the block and re-arm.
+cycle of output phase and one of synchronizer jitter): starts in that cycle and
+the next five are accepted. A block is accepted when all four starts fall
+within that window, and the four FIFOs are then read in lock step for 128
+words from the cycle after the last start. Otherwise the block is dropped and
+the merge re-arms. A start on a lane that has not finished its 128 words, a
+lane whose ``out_valid`` falls before it has finished, and the loss of frame
+lock also drop the block. Every drop is counted in REARMS, and no start is
+taken in the cycle of a drop. A clk_dec reset that falls in the gap between
+two blocks causes no drop, and the parser's offset check then catches any
+effect on the packet stream.
 
 4.2 Gear
 --------
@@ -318,8 +346,11 @@ its history cleared at word 0 of every frame.
 
 The framer compares bits [63:0] of word 0 with the sync pattern. It is locked
 after two frames in a row with a correct pattern, and loses lock after three
-frames in a row with a wrong one, or on a drop in the merge while unlocked. A
-loss of lock is counted. Packets are parsed only while locked.
+frames in a row with a wrong one. The decision is taken on word 0 and comes
+with that word. A drop in the merge while locked keeps the lock and the count
+of bad frames, and cuts the open packet. A drop while unlocked clears the
+progress towards lock. A loss of lock is counted and also cuts the open
+packet. Packets are parsed only while locked.
 
 4.5 Packet Parsing
 ------------------
@@ -327,10 +358,13 @@ loss of lock is counted. Packets are parsed only while locked.
 The parser follows the packet stream through words 1 to 120 of each frame.
 On gaining lock it waits for the offset of the frame that completed the lock.
 At word 0 of every frame it compares the offset with the position at which it
-expects the next header. When they differ, an open packet is closed with
-``pkt_eop`` and ``pkt_error``, the mismatch is counted as an alignment error,
-and parsing resumes at the offset (or at the next frame with a non-zero
-offset). One wrong length therefore loses at most the rest of one frame.
+expects the next header: word 1 between packets, word 1 + R with R words of
+the open packet left, or an offset of 0 when the open packet runs past the
+end of the frame. When they differ, an open packet is closed with ``pkt_eop``
+and ``pkt_error``, the mismatch is counted as an alignment error, and parsing
+resumes at the offset. An offset of 0 or above 120 then makes the parser wait
+for the next frame. One wrong length therefore loses at most the rest of one
+frame.
 
 At a header the parser takes W from the length and treats the packet in one
 of these ways:
@@ -348,18 +382,25 @@ when the CRC failed, which is counted.
 
 A packet is cut off by a drop in the merge, a loss of lock, a reset of the
 clk_dec domain seen through the lanes, or an alignment error. The parser then
-writes one more word (zero data) marked end and error into the buffer, so the
-output closes the packet with ``pkt_eop`` and ``pkt_error``. Its admission had
-reserved at least that word.
+writes one more word (zero data) marked end by cut into the buffer, so the
+output closes the packet with ``pkt_eop``, ``pkt_error`` and a ``pkt_empty``
+of 0. Its admission had reserved at least that word, and the rest of the
+reservation is returned. A word that arrives in the cycle of a cut is
+ignored. A register packet that is cut off is not applied and changes no
+counter.
+
+CRC_ERRORS counts every packet whose CRC fails, whether it is a data, idle or
+register packet, or a packet dropped for want of space.
 
 4.6 Buffer
 ----------
 
-The buffer is a FIFO of 256 words of 128 bits in the four top SRAMs, written
-on port A and read on port B, both on clk_pkt. Beside each word, registers
-hold its end and error marks. Free space is 256 less the words written and not
+The buffer is a FIFO of 256 words of 128 bits in the four top SRAMs (SRAM n
+holds bits [32n+31:32n]), written on port A and read on port B, both on
+clk_pkt. Beside each word, registers hold a two-bit mark: none, end, end with
+a CRC error, or end by cut. Free space is 256 less the words written and not
 yet read, less the words reserved by an admitted packet that is still
-arriving.
+arriving. A word's space returns when it is read from the SRAM.
 
 4.7 Output
 ----------
@@ -371,6 +412,9 @@ packet first, and otherwise the next data packet from the buffer.
 every word of the packet. At ``pkt_eop``, ``pkt_empty`` gives the pad bytes of
 the last word (0 for a packet closed by a cut-off) and ``pkt_error`` the
 result of the CRC or the cut-off. Data packets leave exactly as on the line.
+
+A status packet waits for a data packet boundary at the output register.
+Its ``pkt_empty`` is 4.
 
 A receiver that sees ``pkt_sop`` while a packet is open must close the open
 packet as an error. This happens only after the clk_pkt reset cuts a packet
@@ -395,10 +439,14 @@ The packet is held until its CRC has been checked and is applied only if the
 CRC passes. A register packet with another length or op, or a failed CRC, is
 consumed without effect and counted. A read queues a reply, and a read that
 finds the two-entry reply queue full is consumed without a reply and
-counted. The reply is a status packet of two words: a header of type 4,
-destination 0x00, length 8 and the count of status packets sent as its
-sequence, then a word with op 0x02, the address, the tag and the data read in
-the layout above, and the CRC.
+counted. The queue is judged full at the start of a cycle, so a read is
+dropped even when a reply leaves in that cycle. The reply is a status packet
+of two words: a header of type 4, destination 0x00, length 8 and the count of
+status packets sent as its sequence, then a word with op 0x02, the address,
+the tag and the data read in the layout above, and the CRC. The CRC of a
+reply is computed a byte a cycle, so a reply is ready 29 clk_pkt cycles after
+its read is applied. The sequence count advances when the second word of a
+status packet loads into the output register.
 
 5. Clocks and Resets
 ====================
@@ -415,7 +463,9 @@ is a forwarded copy of clk_pkt from its own branch. In the shift mode every
 clock is ``scan_clk``.
 
 ``pkt_phase`` is a clk_dec register that is high in every clk_dec cycle that
-begins with a rising edge of clk_pkt.
+begins with a rising edge of clk_pkt. It toggles from a reset value of 1 and
+is reset by the counter's own delayed reset (section 5.2), so a reset of the
+clk_dec domain alone leaves it running in phase.
 
 5.2 Resets
 ----------
@@ -426,10 +476,17 @@ sent to each region through one retiming register, then forced inactive by
 well.
 
 ``rst_sym_n`` is asserted asynchronously and released in step with clk_sym.
-The counter stops after its next whole period, both divided clocks low, with
-no runt pulse, and a counter reset follows four clk_sym cycles later to settle
-it from any starting state. After release the first edges of clk_dec and
-clk_pkt rise together with a clk_sym edge.
+The counter's stop request passes a two-stage synchronizer. While it is
+asserted the counter runs on until it reaches 3, at most three clk_sym cycles,
+and holds there with both divided clocks low, so no pulse is cut short. A
+four-stage delay line without reset then resets the counter to 3
+asynchronously, which settles it from any starting state, including an
+unknown one in simulation. The counter is released only once the release has
+passed every stage. After release the first edges of clk_dec and clk_pkt rise
+together with a clk_sym edge. The clk_sym reset asserts the clk_dec and
+clk_pkt resets asynchronously, because those clocks stop. ``rst_sym_n`` must be
+held low for at least 16 clk_sym cycles, and ``rst_dec_n`` and ``rst_pkt_n``
+for at least two periods of their own clock.
 
 ``rst_dec_n`` and ``rst_pkt_n`` are synchronized on both edges to their own
 running clock, so that a domain in reset changes its outputs only on its own

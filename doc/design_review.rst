@@ -1,0 +1,107 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+=============================
+Dolomite-FDEC Design Review
+=============================
+
+The faults below were found in the plan before design work began, R1 to R9 in
+its review and R10 to R13 in a later reading of the plan against the
+requirements. Each was shown with a failing case and is fixed in the
+specification or in the floorplan and clocking document, and each is covered
+by the named run of the top-level testbench or by the named check.
+
+===  ==================================================  ========  ==================================================  ==============================
+ID   Failing case                                        Severity  Fix                                                 Covered by
+===  ==================================================  ========  ==================================================  ==============================
+R1   The skew budget gave all of the 0.6 ns limit to     high      Insertion is held to 2.5 ns, with the dividers at   Crossing latency report, early
+     physical skew. With 3.5 ns of insertion, about 3.2            the clock root and the trunks on Metal5 and         and late with OCV, at the slow
+     ns of it unshared, the 5% OCV derate adds 0.32 ns,            TopMetal1 under a non-default rule. The budget is   and fast corners (planned).
+     and a crossing from a clk_dec register in a lane              0.3 ns of physical skew and 0.23 ns from OCV, 0.53  Sign-off clocks and slack
+     to a clk_pkt register at the top reached 0.92 ns              ns in all (Floorplan and Clocking, Insertion and    checks.
+     at the slow corner.                                           Skew Budget).
+
+R2   rst_dec_n alone was released while a write toggle   high      After release the reader waits four cycles, loads   Runs reset_dec (toggle at 0
+     was 1. The reader took the old toggle for a new               both last-seen values and only then looks for       and at 1, block start right
+     completion, started bank 0 about 300 cycles late,             completions. A read starts only if the reader is    after release) and skew (early
+     and the next block overwrote codewords 7 to 15                idle in the cycle in which the completion is seen,  block start).
+     before they were read. Every later block failed in            and a completion seen during a read is skipped
+     the same way.                                                 (specification, Deinterleaver Read).
+
+R3   rst_sym_n alone stopped clk_dec and clk_pkt         high      rst_sym_n asserts the clk_dec and clk_pkt resets    Run reset_sym. Netlist reset
+     without resetting their domains. After release the            as well. The divider stops after a whole period     simulation of the dividers
+     reader resumed in a bank that was being rewritten,            with both clocks low and no runt pulse, is reset    (planned).
+     a stale block left with out_start, and the top                four clk_sym cycles later, and restarts with both
+     captured one lane word twice.                                 divided clocks rising on a clk_sym edge
+                                                                   (specification, Clocks and Resets).
+
+R4   In the shift mode the reset retiming registers of   high      Every region, the top included, forces its reset    Scan shift simulation through
+     the top were scan registers that drove about 2,000            inactive with scan_mode after its retiming          every chain with an
+     reset pins directly. A 0 shifted through them                 register (specification, Resets).                   alternating pattern (planned).
+     cleared registers in the middle of the shift.
+
+R5   rst_pkt_n was released between the block starts of  high      A block is accepted only when the starts of all     Runs skew (missing and early
+     lane 0 and lane 3, four words apart. The merge                four lanes fall within 6 clk_pkt cycles of the      block start), reset_sym,
+     then paired block k of one lane with block k+1 of             first. Otherwise it is dropped, counted in REARMS,  reset_dec and reset_pkt
+     another, 124 words apart, and never recovered. A              and the merge re-arms. A lane whose out_valid       (release across the skew
+     block start missing on one lane had the same                  falls during an accepted block, and a loss of       window).
+     effect.                                                       lock, also drop the block (specification, Merge).
+
+R6   Packets were packed on the line at byte             high      Packets are padded to whole words on the line,      Runs backpressure (two-word
+     boundaries, but every packet started a new word at            with the CRC in bytes 12 to 15 of the last word,    packets with pkt_ready high,
+     the output. With 72-byte packets the output needed            and leave the output exactly as on the line. The    no drop) and workload
+     133 words per frame against 128 slots. The buffer             128 output slots of a frame carry at most 120 line  (payload_mbps at least 3,950,
+     filled, packets were dropped, latency grew by up              words, which leaves room for status packets. The    latency_cycles at most 1,200).
+     to 1,024 cycles, and the throughput figure counted            payload figure counts the bytes of data packets
+     padding.                                                      only (specification, Packets and Output).
+
+R7   A reset of a neighbour domain or a loss of lock     medium    The parser closes a cut-off packet with one more    Runs lockloss, reset_dec and
+     cut a packet off in the middle of the output. The             word marked end and error, which its admission has  regs (register packet with a
+     packet never got pkt_eop, and status packets                  reserved, so the output gives pkt_eop with          bad CRC).
+     waited behind it indefinitely. A register packet              pkt_error. A register packet is held until its CRC
+     also applied its write before its CRC was known.              has passed (specification, Packet Parsing and
+                                                                   Register Access).
+
+R8   The failure branch of the decoder (no valid         medium    The decoder has no failure branch. It reports       Runs errors (one, two and
+     pattern) could never be taken, because a weight-1             corrected and double detected (hard word with a     three errors, counters read
+     pattern always gives a valid single correction.               non-zero syndrome and even parity), which the       back by register packets) and
+     Its counter was dead logic.                                   CW_EVENTS counters count (specification, Chase      chase.
+                                                                   Decoder).
+
+R9   The cell area of the top band was taken as 0.23     medium    The band is 340 um high and the bounding box about  Utilization check on the first
+     mm2. At 19 um2 a cell, 13,000 cells need 0.247                3,600 by 2,770 um. The top also places in the       floorplan of each level
+     mm2, and a band 330 um high started at 53.2%                  channel beneath the band, and starts at 48.6% over  (planned).
+     utilization.                                                  both (Floorplan and Clocking, Area and
+                                                                   Utilization).
+
+R10  A bit error left uncorrected in the length field    high      At word 0 of every frame the offset is compared     Run align.
+     of a header made the parser lose packet alignment             with the position of the next expected header. On
+     for as long as the frame stayed locked, because               a mismatch the open packet is closed with an
+     the offset in the frame header was never used                 error, ALIGN_ERRORS counts it, and parsing resumes
+     while locked. High, because every later packet is             at the offset (specification, Packet Parsing).
+     lost while the sync words stay correct.
+
+R11  An asynchronous assertion of rst_dec_n or           high      rst_dec_n and rst_pkt_n are synchronized on both    Runs reset_dec and reset_pkt.
+     rst_pkt_n alone cleared registers that a running              edges to their own running clock, so a domain in    Sign-off crossings check.
+     neighbour domain samples as ordinary single-cycle             reset changes its outputs only on its own clock
+     paths, which can leave the neighbour metastable.              edges (specification, Resets).
+     High, because the running domain can be corrupted
+     without any sign in RTL simulation.
+
+R12  After rst_dec_n alone the toggle synchronizers      medium    The reader waits four cycles after release before   Run reset_dec with the toggle
+     were cleared, and the reader loaded its last-seen             it loads the last-seen values (specification,       at 1.
+     values from them before they had refilled. The                Deinterleaver Read).
+     true toggle, arriving two cycles later, looked
+     like a new completion of a bank that was already
+     being overwritten. Medium, because one corrupted
+     block leaves and the reader then falls back into
+     step.
+
+R13  A packet cut off at the output by rst_pkt_n alone   medium    The output port rule states that pkt_sop in an      Run reset_pkt.
+     was never closed for the packet demultiplexer,                open packet closes the open packet as an error
+     which then joined it to the next packet. Medium,              (specification, Output).
+     because one malformed packet reaches the receiver
+     for each such reset.
+===  ==================================================  ========  ==================================================  ==============================
