@@ -9,7 +9,8 @@ Dolomite-FDEC Design Review
 
 The faults below were found in the plan before design work began, R1 to R9 in
 its review and R10 to R13 in a later reading of the plan against the
-requirements. Each was shown with a failing case and is fixed in the
+requirements. R14 came from the first synthesis, which changed the floorplan,
+and was reviewed the same way. Each was shown with a failing case and is fixed in the
 specification or in the floorplan and clocking document, and each is covered
 by the named run of the top-level testbench or by the named check.
 
@@ -104,4 +105,12 @@ R13  A packet cut off at the output by rst_pkt_n alone   medium    The output po
      which then joined it to the next packet. Medium,              (specification, Output).
      because one malformed packet reaches the receiver
      for each such reset.
+
+R14  The top synthesized to 17,798 logic cells and       medium    The top band is raised to 415.8 um (110 rows), so   Target check on the placed top
+     0.38 mm2 with scan registers, against the plan's              the band starts at 52%. The bounding box becomes    (band 51.5%, channels 24.96
+     13,000 cells and 0.25 mm2. In the planned 340 um              3,585.6 by 2,835 um, and channels stay at 24.96     and 26.46 um, record
+     band it would have started at about 63%                       and 26.46 um (Floorplan and Clocking, Outline).     first_placement).
+     utilization, against the specification's 52%.
+     Medium, because routing and timing repair need
+     the margin but no function is at risk.
 ===  ==================================================  ========  ==================================================  ==============================

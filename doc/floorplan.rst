@@ -23,42 +23,43 @@ horizontal, and Metal2, Metal4 and TopMetal1 are vertical.
 1.1 Region Sizes
 ----------------
 
-A lane holds 0.708 mm2 of cells and SRAMs (section 8), which needs a core of
-1.362 mm2 at the start utilization of 52%. The smallest square that holds it
-is 1,167 um on a side, rounded up to 1,170 um (1,170.24 by 1,171.80 um on
-the site and row grid). The lane is placed four times without rotation or
-mirroring. One abstract and one timing model then serve all four instances.
+A lane holds 0.648 mm2 of cells and SRAMs after its first synthesis at 32
+test patterns (section 8), which needs a core of 1.25 mm2 at the start
+utilization of 52%. The lane was kept at 1,170.24 by 1,171.80 um on the site
+and row grid, so it starts at 47.9%, which leaves room for the clock tree and
+timing repair. The lane is placed four times without rotation or mirroring.
+One abstract and one timing model then serve all four instances.
 
-The top band runs along the north edge over the full core width of 3,560 um
-and is 340 um high. Its rows continue into the channel beneath it, which
-holds the capture registers of the merge next to the output pins of the
-lanes.
+The top band runs along the north edge over the full core width of
+3,560.64 um. The top synthesized to 19,200 cells, 0.328 mm2 of logic and
+0.052 mm2 more once its registers take scan, so with 0.385 mm2 of SRAM the
+band needs 1.47 mm2 at 52%. Over the core width that is 413 um, and 110 rows
+give 415.8 um. The plan's 340 um rested on an estimate of 13,000 cells.
 
-Channels between neighbouring regions are planned at 25 um, against a limit
-of 30 um. A margin of 20 um separates the regions from the outer edges of the
-die and holds the pin buffers and the ends of the power straps.
+Channels between neighbouring lanes are 24.96 um across and 26.46 um
+upright, on the site and row grid, against a limit of 30 um. A margin of
+12.48 um (x) and 11.34 um (y) separates the core from the outer edges of the
+die.
 
 1.2 Outline Derivation
 ----------------------
 
 The bounding box and the notch follow from the region sizes as shown below.
-The notch edges run along the centre lines of the channels that would
-otherwise continue there. The inner corner of the L therefore falls on the
-crossing of the channels between ``u_lane3``, ``u_lane2`` and ``u_lane0``,
-12.5 um from each of them.
+The inner corner of the L lies one margin outside the east edge of
+``u_lane3`` and one margin below the row of lanes 2, 0 and 1.
 
-=============  ====================================  ===========
-Dimension      Sum (um)                              Value (um)
-=============  ====================================  ===========
-Width          20 + 3 x 1,170 + 2 x 25 + 20          3,600
-Height         20 + 2 x 1,170 + 2 x 25 + 340 + 20    2,770
-Notch width    3,600 - (20 + 1,170 + 12.5)           2,397.5
-Notch height   20 + 1,170 + 12.5                     1,202.5
-=============  ====================================  ===========
+=============  ===============================================  ===========
+Dimension      Sum (um)                                         Value (um)
+=============  ===============================================  ===========
+Width          2 x 12.48 + 3 x 1,170.24 + 2 x 24.96             3,585.60
+Height         2 x 11.34 + 2 x 1,171.80 + 2 x 26.46 + 415.80    2,835.00
+Notch width    3,585.60 - (12.48 + 1,170.24 + 12.48)            2,390.40
+Notch height   11.34 + 1,171.80 + 26.46 - 11.34                 1,198.26
+=============  ===============================================  ===========
 
-The outline runs through (0, 0), (1,202.5, 0), (1,202.5, 1,202.5), (3,600,
-1,202.5), (3,600, 2,770) and (0, 2,770). It covers 7.09 mm2 of the
-9.97 mm2 bounding box.
+The outline runs through (0, 0), (1,195.20, 0), (1,195.20, 1,198.26),
+(3,585.60, 1,198.26), (3,585.60, 2,835.00) and (0, 2,835.00). It covers
+7.30 mm2 of the 10.17 mm2 bounding box.
 
 2. Regions
 ==========
@@ -66,17 +67,17 @@ The outline runs through (0, 0), (1,202.5, 0), (1,202.5, 1,202.5), (3,600,
 The regions are placed as listed below. Lanes 2, 0 and 1 form one row under
 the top band, and ``u_lane3`` sits under ``u_lane2``.
 
-=========  ================  ================  ==================================================
-Region     Lower left (um)   Upper right (um)  Contents
-=========  ================  ================  ==================================================
-u_lane3    20, 20            1,190, 1,190      Lane 3, east edge along the notch
-u_lane2    20, 1,215         1,190, 2,385      Lane 2, south-east corner at the inner corner
-u_lane0    1,215, 1,215      2,385, 2,385      Lane 0, south edge along the notch
-u_lane1    2,410, 1,215      3,580, 2,385      Lane 1, south edge along the notch
-Top band   20, 2,410         3,580, 2,750      Packet logic, registers and the four buffer SRAMs
-Channels                                       25 um between neighbouring regions
-Notch      1,202.5, 0        3,600, 1,202.5    Outside the outline, left to the equalizer
-=========  ================  ================  ==================================================
+=========  =====================  =====================  ==================================================
+Region     Lower left (um)        Upper right (um)       Contents
+=========  =====================  =====================  ==================================================
+u_lane3    12.48, 11.34           1,182.72, 1,183.14     Lane 3, east edge along the notch
+u_lane2    12.48, 1,209.60        1,182.72, 2,381.40     Lane 2, south-east corner at the inner corner
+u_lane0    1,207.68, 1,209.60     2,377.92, 2,381.40     Lane 0, south edge along the notch
+u_lane1    2,402.88, 1,209.60     3,573.12, 2,381.40     Lane 1, south edge along the notch
+Top band   12.48, 2,407.86        3,573.12, 2,823.66     Packet logic, registers and the four buffer SRAMs
+Channels                                                 24.96 um across, 26.46 um upright
+Notch      1,195.20, 0            3,585.60, 1,198.26     Outside the outline, left to the equalizer
+=========  =====================  =====================  ==================================================
 
 The clock root, the divider and the reset synchronizers are placed in the
 channel crossing at the inner corner, where ``clk_sym``, the resets and the
@@ -96,17 +97,20 @@ pin lies within about 100 um of the matching sample pin of its lane.
 ================  ============================================  ========================  ==============================================
 Interface         Ports                                         Edge                      Place (um)
 ================  ============================================  ========================  ==============================================
-Lane 0 samples    rx0_sample_a, rx0_sample_b, rx0_block_start   North edge of the notch   x 2,315 to 2,380, below the lane pins
-Lane 1 samples    rx1_sample_a, rx1_sample_b, rx1_block_start   North edge of the notch   x 3,510 to 3,575, below the lane pins
-Lane 2 samples    rx2_sample_a, rx2_sample_b, rx2_block_start   West edge of the notch    y 1,135 to 1,200, just below the inner corner
-Lane 3 samples    rx3_sample_a, rx3_sample_b, rx3_block_start   West edge of the notch    y 20 to 85, beside the lane pins
-Clock             clk_sym                                       Inner corner              x 1,205 on the north edge of the notch
-Resets and test   rst_sym_n, rst_dec_n, rst_pkt_n, scan_clk,    North edge of the notch   x 1,210 to about 1,305, next to clk_sym
-                  scan_mode, scan_en, scan_in, scan_out
-Packet output     pkt_data, pkt_valid, pkt_sop, pkt_eop,        North edge                Central gap between the buffer SRAMs, x 1,446
-                  pkt_error, pkt_empty, pkt_type, pkt_ready,                              to 2,154
+Lane 0 samples    rx0_sample_a, rx0_sample_b, rx0_block_start   North edge of the notch   x 2,308 to 2,373, below the lane pins
+Lane 1 samples    rx1_sample_a, rx1_sample_b, rx1_block_start   North edge of the notch   x 3,503 to 3,568, below the lane pins
+Lane 2 samples    rx2_sample_a, rx2_sample_b, rx2_block_start   West edge of the notch    Just below the inner corner
+Lane 3 samples    rx3_sample_a, rx3_sample_b, rx3_block_start   West edge of the notch    Beside the lane pins, near y 11 to 80
+Clock and resets  clk_sym, rst_sym_n, rst_dec_n, rst_pkt_n,     West edge of the notch    From y 1,120 downwards, below the lane 2
+                  scan_clk, scan_mode, scan_en                                            samples
+Scan chain ends   scan_in, scan_out                             North edge of the notch   From x 1,210 eastwards
+Packet output     pkt_data, pkt_valid, pkt_sop, pkt_eop,        North edge                Centred on x 1,793, in the gap between the
+                  pkt_error, pkt_empty, pkt_type, pkt_ready,                              buffer SRAMs
                   clk_pkt_out
 ================  ============================================  ========================  ==============================================
+
+The placed top measured every sample pin within 86.8 um of its lane pin
+(record first_placement).
 
 3.2 Lane
 --------
@@ -310,27 +314,23 @@ Sum         3.0%         Limit per rail for a cell in a lane
 8. Area and Utilization
 =======================
 
-The cell counts are the estimates of the specification (Sizes and Margins).
-Cell area is taken at about 19 um2 a cell with scan registers, and each SRAM
-is 702.83 by 136.97 um (0.0963 mm2). The areas in mm2 and the start
-utilization of each region are shown below.
+The figures below come from the first synthesis of each level (record
+first_count) and the first placement (record first_placement). Each SRAM is
+702.83 by 136.97 um (0.0963 mm2). Cell areas include the scan registers'
+extra area.
 
-=================================================  ======  ======  ======  ======  ===========
-Region                                             Cells   SRAMs   Total   Area    Utilization
-=================================================  ======  ======  ======  ======  ===========
-fdec_lane, 1,170 by 1,170 um                       0.323   0.385   0.708   1.369   51.7%
-Top band, 3,560 by 340 um                          0.247   0.385   0.632   1.210   52.2%
-Top band and channel beneath it, 3,560 by 365 um   0.247   0.385   0.632   1.299   48.6%
-=================================================  ======  ======  ======  ======  ===========
+===========================================  =======  ======  ======  ======  ===========  ==========
+Region                                       Cells    SRAMs   Total   Core    Start        Placed
+===========================================  =======  ======  ======  ======  ===========  ==========
+fdec_lane, 1,170.24 by 1,171.80 um           0.262    0.385   0.648   1.351   47.9%        51.0%
+Top band, 3,560.64 by 415.80 um              0.380    0.385   0.765   1.480   52%          51.5%
+===========================================  =======  ======  ======  ======  ===========  ==========
 
-The top is judged over the band and the channel beneath it, where its rows
-continue. Over the band alone it would start at 52.2%.
-
-All figures are estimates until the first synthesis. At 1,170 um the lane
-stays at 52% for up to about 17,200 cells, and each further 1,000 cells add
-1.4 points of utilization. Each 10 um added to the side of the lane widens the
-bounding box by 30 um and raises it by 20 um. The number of test patterns
-(``CHASE_PATTERNS``) moves the lane area the most.
+The plan estimated 17,000 cells for a lane and 13,000 for the top. The lane
+has 16,805 logic cells at 32 test patterns, and the top 17,798, mainly
+because of the merge's deskew FIFOs (1,024 registers), the gear and the 23
+counters. The top's excess is taken up by the taller band rather than by
+removing function.
 
 9. Test
 =======

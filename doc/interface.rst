@@ -13,31 +13,31 @@ Dolomite-FDEC Interface
 The ports of ``fdec`` are listed below. Input and output delays are the
 specification's budgets at the slow corner.
 
-====================  ===  =====  ==============  ================================================
-Port                  Dir  Width  Timing          Function
-====================  ===  =====  ==============  ================================================
-clk_sym               in   1      clock, 7.5 ns   Symbol clock
-rst_sym_n             in   1      asynchronous    Reset of every domain, active low
-rst_dec_n             in   1      asynchronous    Reset of the clk_dec domain alone, active low
-rst_pkt_n             in   1      asynchronous    Reset of the clk_pkt domain alone, active low
-rxN_sample_a          in   10     clk_sym, 3.4    Earlier sample of lane N (N = 0 to 3)
-rxN_sample_b          in   10     clk_sym, 3.4    Later sample of lane N
-rxN_block_start       in   1      clk_sym, 3.4    First sample pair of an interleaver block
-pkt_data              out  128    clk_pkt_out, 12 Packet word
-pkt_valid             out  1      clk_pkt_out, 12 Word valid
-pkt_sop               out  1      clk_pkt_out, 12 Header word of a packet
-pkt_eop               out  1      clk_pkt_out, 12 Last word of a packet
-pkt_error             out  1      clk_pkt_out, 12 CRC failure or cut-off, with pkt_eop
-pkt_empty             out  4      clk_pkt_out, 12 Pad bytes of the last word, with pkt_eop
-pkt_type              out  3      clk_pkt_out, 12 Packet type, every word
-pkt_ready             in   1      clk_pkt_out, 15 Downstream ready
-clk_pkt_out           out  1      clock           Forwarded clk_pkt
-scan_clk              in   1      clock, 40 ns    Test clock
-scan_mode             in   1      static          Test mode
-scan_en               in   1      scan_clk        Shift enable
-scan_in               in   20     scan_clk        Chain inputs, 4 per lane and 4 at the top
-scan_out              out  20     scan_clk        Chain outputs
-====================  ===  =====  ==============  ================================================
+===============  ===  =====  ==================  ============================================================
+Port             Dir  Width  Timing              Function
+===============  ===  =====  ==================  ============================================================
+clk_sym          in   1      clock, 7.5 ns       Symbol clock
+rst_sym_n        in   1      asynchronous        Reset of every domain, active low
+rst_dec_n        in   1      asynchronous        Reset of the clk_dec domain alone, active low
+rst_pkt_n        in   1      asynchronous        Reset of the clk_pkt domain alone, active low
+rxN_sample_a     in   10     clk_sym, 3.4 ns     Earlier sample of lane N (N = 0 to 3)
+rxN_sample_b     in   10     clk_sym, 3.4 ns     Later sample of lane N
+rxN_block_start  in   1      clk_sym, 3.4 ns     First sample pair of an interleaver block
+pkt_data         out  128    clk_pkt_out, 12 ns  Packet word
+pkt_valid        out  1      clk_pkt_out, 12 ns  Word valid
+pkt_sop          out  1      clk_pkt_out, 12 ns  Header word of a packet
+pkt_eop          out  1      clk_pkt_out, 12 ns  Last word of a packet
+pkt_error        out  1      clk_pkt_out, 12 ns  CRC failure or cut-off, with pkt_eop
+pkt_empty        out  4      clk_pkt_out, 12 ns  Pad bytes of the last word, with pkt_eop
+pkt_type         out  3      clk_pkt_out, 12 ns  Packet type, every word
+pkt_ready        in   1      clk_pkt_out, 15 ns  Downstream ready
+clk_pkt_out      out  1      clock               Forwarded clk_pkt
+scan_clk         in   1      clock, 40 ns        Test clock
+scan_mode        in   1      static              Test mode
+scan_en          in   1      scan_clk            Shift enable
+scan_in          in   20     scan_clk            Chain inputs, lane N on bits 4N to 4N+3, the top on 16 to 19
+scan_out         out  20     scan_clk            Chain outputs, numbered as scan_in
+===============  ===  =====  ==================  ============================================================
 
 2. Lane Ports
 =============
@@ -46,28 +46,28 @@ The ports of ``fdec_lane`` are listed below. Every ``out_`` and ``sts_``
 register loads only at the end of a clk_dec cycle in which ``pkt_phase`` is
 high, and the top samples it one clk_dec period later.
 
-====================  ===  =====  ==============  ================================================
-Port                  Dir  Width  Clock           Function
-====================  ===  =====  ==============  ================================================
-clk_sym               in   1      clock           Symbol clock
-clk_dec               in   1      clock           Decoder clock, clk_sym / 2
-sym_rst_n             in   1      clk_sym         Synchronized clk_sym reset
-dec_rst_n             in   1      clk_dec         Synchronized clk_dec reset
-pkt_phase             in   1      clk_dec         High in the clk_dec cycle that begins with clk_pkt
-rx_sample_a           in   10     clk_sym         Earlier sample
-rx_sample_b           in   10     clk_sym         Later sample
-rx_block_start        in   1      clk_sym         First sample pair of a block
-out_valid             out  1      clk_dec         Word valid
-out_start             out  1      clk_dec         First word of a block
-out_data              out  32     clk_dec         Eight decoded symbols, symbol n in [4n+3:4n]
-cfg_chase_en          in   1      quasi-static    Chase decoding on; off gives hard decisions
-cfg_invert            in   1      quasi-static    Negate the samples
-sts_corrected         out  2      clk_dec         Codeword corrected, one bit per level
-sts_double            out  2      clk_dec         Double error detected, one bit per level
-scan_en               in   1      scan_clk        Shift enable
-scan_in               in   4      scan_clk        Chain inputs
-scan_out              out  4      scan_clk        Chain outputs
-====================  ===  =====  ==============  ================================================
+==============  ===  =====  ============  ==================================================
+Port            Dir  Width  Clock         Function
+==============  ===  =====  ============  ==================================================
+clk_sym         in   1      clock         Symbol clock
+clk_dec         in   1      clock         Decoder clock, clk_sym / 2
+sym_rst_n       in   1      clk_sym       Synchronized clk_sym reset
+dec_rst_n       in   1      clk_dec       Synchronized clk_dec reset
+pkt_phase       in   1      clk_dec       High in the clk_dec cycle that begins with clk_pkt
+rx_sample_a     in   10     clk_sym       Earlier sample
+rx_sample_b     in   10     clk_sym       Later sample
+rx_block_start  in   1      clk_sym       First sample pair of a block
+out_valid       out  1      clk_dec       Word valid
+out_start       out  1      clk_dec       First word of a block
+out_data        out  32     clk_dec       Eight decoded symbols, symbol n in [4n+3:4n]
+cfg_chase_en    in   1      quasi-static  Chase decoding on; off gives hard decisions
+cfg_invert      in   1      quasi-static  Negate the samples
+sts_corrected   out  2      clk_dec       Codeword corrected, one bit per level
+sts_double      out  2      clk_dec       Double error detected, one bit per level
+scan_en         in   1      scan_clk      Shift enable
+scan_in         in   4      scan_clk      Chain inputs
+scan_out        out  4      scan_clk      Chain outputs
+==============  ===  =====  ============  ==================================================
 
 3. Registers
 ============

@@ -173,12 +173,12 @@ Both samples of a cycle are sliced in parallel. Where ``cfg_invert`` is set,
 the sample is negated modulo 1,024 first. The position p = (sample + 480) mod
 1,024 is an unsigned 10-bit value in which level v sits at 64v.
 
-The LLR of bit 0 uses r = p mod 128, d0 = min(r, 128 - r) and d1 = |r - 64|.
-The LLR of bit 1 uses r = p mod 256, d0 = min(r, |r - 64|, 256 - r) and
-d1 = min(|r - 128|, |r - 192|). In both cases
+The LLR of bit 0 uses r = p mod 128, d0 = min(r, 128 - r) and d1 = abs(r - 64).
+The LLR of bit 1 uses r = p mod 256, d0 = min(r, abs(r - 64), 256 - r) and
+d1 = min(abs(r - 128), abs(r - 192)). In both cases
 LLR = clamp(floor((d1 - d0) / 4), -15, 15), a 5-bit two's complement value.
 A positive LLR favours a 0. The hard decision is 1 where the LLR is negative
-and 0 otherwise, and the reliability is |LLR| (0 to 15).
+and 0 otherwise, and the reliability is abs(LLR) (0 to 15).
 
 The folded sample is f = p div 16 (6 bits). Once the corrected bits b0 and b1
 are known, the upper bits are u = {v3, v2} = ((f - 4b + 8) mod 64) div 16
@@ -498,9 +498,9 @@ What a reset of one domain alone does is shown below.
 Reset           Domain in reset                                     Neighbours
 ==============  ==================================================  ===========================================================
 rst_sym_n       Every domain. Writes stop, clocks stop low          Not applicable
-rst_dec_n       Lane readers and decoders. out_ and sts_ are 0      Writers go on. The merge drops the block, packets are cut
+rst_dec_n       Lane readers and decoders, outputs 0                Writers go on. The merge drops the block, packets are cut
                                                                     off. The reader waits for a completion after release
-rst_pkt_n       Merge, packet logic, buffer, registers, output.     Lanes go on. cfg_ returns to its reset value. The
+rst_pkt_n       Merge, packet logic, buffer, registers, output.     Lanes go on. The configuration returns to reset. 
                 ``pkt_valid`` is 0 and ``pkt_ready`` is ignored     merge takes data again from the next four block starts
 ==============  ==================================================  ===========================================================
 
@@ -521,15 +521,20 @@ synchronizer's first stage.
 7.1 Area
 --------
 
-The estimate below assumes about 19 um2 a cell with scan registers and a start
-utilization of 52%.
+The plan's estimate assumed about 19 um2 a cell with scan registers and a
+start utilization of 52%. The first synthesis at 32 test patterns gave the
+figures in the last two columns below. The floorplan document derives the
+outline from them.
 
-==========  ======  =========  =========  ============
-Level       Cells   Cell area  SRAM area  Core at 52%
-==========  ======  =========  =========  ============
-fdec_lane   17,000  0.32 mm2   0.385 mm2  1.36 mm2
-Top band    13,000  0.25 mm2   0.385 mm2  1.22 mm2
-==========  ======  =========  =========  ============
+==========  ============  ============  =========  ====================  ==================
+Level       Plan (cells)  Plan (area)   SRAM area  Synthesized (logic)   Synthesized (area)
+==========  ============  ============  =========  ====================  ==================
+fdec_lane   17,000        0.32 mm2      0.385 mm2  16,805                0.262 mm2
+Top level   13,000        0.25 mm2      0.385 mm2  17,798                0.328 mm2
+==========  ============  ============  =========  ====================  ==================
+
+``CHASE_PATTERNS`` was set from the first count. 32 patterns keep the lane
+within 1.1% and the whole block within 5.0% of the plan (81,000 cells).
 
 7.2 Latency
 -----------
@@ -537,16 +542,44 @@ Top band    13,000  0.25 mm2   0.385 mm2  1.22 mm2
 Latency is counted in clk_sym cycles from the cycle in which a sample enters
 to the output word that carries its last payload bit, with ``pkt_ready``
 high. The worst sample is position 0 of codeword 15, written in cycle 7 of its
-block and read in cycle 992.
+block, and read 480 clk_sym cycles after its bank completes at cycle 512.
 
-=================================================  ======
-Stage                                              Cycles
-=================================================  ======
-Input registers and slicer                         8
-Deinterleaver                                      990
-Chase load and evaluation                          64
-Lane output and capture                            8
-Deskew                                             16
-Gear, descrambler, framer, CRC, buffer and output  64
-Total (limit 1,200)                                1,150
-=================================================  ======
+=================================================  ======  =============
+Stage                                              Plan    Design
+=================================================  ======  =============
+Input registers and slicer                         8       4
+Deinterleaver, completion to read start            990     985 + 11
+Chase load and evaluation                          64      40
+Re-slicer and lane output                          8       6 to 8
+Merge, deskew and capture                          16      12 to 32
+Gear, descrambler, framer, CRC, buffer and output  64      28 and more
+Total (limit 1,200)                                1,150   1,087 measured
+=================================================  ======  =============
+
+The design column gives the stages' own depths. The measured total comes from
+the workload run of the testbench, which prints it as ``latency_cycles``. The
+last stage grows with the position of the sample's bit in its packet, because
+a data packet leaves the buffer in order.
+
+7.3 Port Budgets of the Lane
+----------------------------
+
+Each lane port budget is the top's share of the path across the lane's edge,
+counted from the mean clock arrival at the registers of both levels. The
+budgets are shown below.
+
+=================  ======  =====================================================================
+Ports              Budget  Derivation
+=================  ======  =====================================================================
+rx_*               4.0 ns  The top's 3.4 ns input budget, the top's port buffer and at most
+                           100 um of wire (0.4 ns), and the skew between top and lane (0.2 ns)
+sym_rst_n          3.0 ns  A retiming register beside the lane and its wire
+dec_rst_n          4.0 ns  A retiming register beside the lane and its wire
+pkt_phase          4.0 ns  A clk_dec register at the inner corner and up to 2 mm of buffered wire
+cfg_*              4.0 ns  A clk_pkt register in the top band, taken on clk_sym
+out_*, sts_*       7.0 ns  The top's wire to the merge registers, up to 1.6 mm for u_lane3 over
+                           u_lane2, with their setup and skew
+=================  ======  =====================================================================
+
+The lane therefore keeps 3.3 ns of clk_sym after its sample pins and 7.55 ns
+of clk_dec before its output pins.
