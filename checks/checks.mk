@@ -1,0 +1,218 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Project checks beside sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings
+
+CHECKS      := build/checks
+CHECK_SIM   := tools/checks_sim.sh
+CHECK_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Every check runs, and the target fails if one of them did
+checks:
+	@status=0; \
+	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+# Each level is checked on its routed views once they exist, else on its
+# placed netlist with wires estimated from the placement
+LANE_ROUTED  := $(wildcard build/lane/views/fdec_lane.v)
+TOP_ROUTED   := $(wildcard build/top/views/fdec.v)
+LANE_NETLIST := $(if $(LANE_ROUTED),build/lane/views/fdec_lane.v,build/lane/placed.v)
+TOP_NETLIST  := $(if $(TOP_ROUTED),build/top/views/fdec.v,build/top/placed.v)
+BOTH_ROUTED  := $(and $(LANE_ROUTED),$(TOP_ROUTED))
+CHECK_BLOCK_VIEWS = $(or $(TOP_BLOCK_VIEWS),$(LANE_VIEWS))
+
+lane_spef = $(if $(LANE_ROUTED),build/lane/views/fdec_lane_$(1).spef,$(CHECKS)/parasitics/lane.spef)
+top_spef  = $(if $(TOP_ROUTED),build/top/views/fdec_$(1).spef,$(CHECKS)/parasitics/top.spef)
+
+PARASITICS := lane $(if $(LANE_ROUTED),routed with extracted SPEF,placed with estimated wires), \
+              top $(if $(TOP_ROUTED),routed with extracted SPEF,placed with estimated wires)
+DELAYS     := $(if $(BOTH_ROUTED),delays from the extracted SPEF,ideal clocks with register delays from the timer)
+
+# The checks never build the layouts they read, so that they cannot start
+# flow stages in a build folder that the flow is using. A missing input fails.
+define need
+	@for file in $(1); do [ -f $$file ] || { echo "checks: $$file does not exist"; exit 1; }; done
+endef
+
+# Wire estimates of the placed levels, which serve both corners, since they
+# come from the layers' resistance and capacitance alone
+define estimate
+	@mkdir -p $(CHECKS)/parasitics
+	$(if $(LANE_ROUTED),,$(call need,build/lane/5_detail_place.odb))
+	@$(if $(LANE_ROUTED),true,LEVEL=lane BUILD=build/lane PLACED=build/lane/5_detail_place.odb \
+	    SPEF=$(CHECKS)/parasitics/lane.spef $(PNR) checks/parasitics.tcl > $(CHECKS)/parasitics/lane.log 2>&1) \
+	    || (tail -20 $(CHECKS)/parasitics/lane.log; exit 1)
+	$(if $(TOP_ROUTED),,$(call need,build/top/5_detail_place.odb))
+	@$(if $(TOP_ROUTED),true,LEVEL=top BUILD=build/top BLOCK_VIEWS="$(CHECK_BLOCK_VIEWS)" \
+	    PLACED=build/top/5_detail_place.odb SPEF=$(CHECKS)/parasitics/top.spef \
+	    $(PNR) checks/parasitics.tcl > $(CHECKS)/parasitics/top.log 2>&1) \
+	    || (tail -20 $(CHECKS)/parasitics/top.log; exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Delays for simulation
+# ----------------------------------------------------------------------------
+
+# SDF of a level for a mode and corner: level, mode, corner, whether it is
+# routed. Before routing there is no clock tree, so gates and wires keep zero
+# delay as ideal clocks and only registers and latches take theirs.
+define write_sdf
+	@mkdir -p $(CHECKS)/sdf
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) BUILD=$(CHECKS) \
+	    LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	    LANE_SPEF=$(call lane_spef,$(3)) TOP_SPEF=$(call top_spef,$(3)) \
+	    SDF=$(CHECKS)/sdf/$(1)_$(2)_$(3)_full.sdf \
+	    $(PNR) tools/checks_sdf.tcl > $(CHECKS)/sdf/$(1)_$(2)_$(3).log 2>&1 \
+	    || (tail -20 $(CHECKS)/sdf/$(1)_$(2)_$(3).log; exit 1)
+	@python3 checks/sdf_prepare.py $(if $(4),,--registers) \
+	    $(CHECKS)/sdf/$(1)_$(2)_$(3)_full.sdf $(CHECKS)/sdf/$(1)_$(2)_$(3).sdf
+	@rm $(CHECKS)/sdf/$(1)_$(2)_$(3)_full.sdf
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Placed netlists shift at zero delay. Routed ones take the delays of their
+# clock trees, whose buffers can let a register see its neighbour's new value
+# at zero delay.
+
+check-scan-lane:
+	@echo "== scan shift, lane ($(if $(LANE_ROUTED),routed with delays from its SPEF,placed at zero delay))"
+	$(call need,$(LANE_NETLIST))
+	$(estimate)
+	@mkdir -p $(CHECKS)/scan_lane
+	@python3 checks/scan_chains.py $(LANE_NETLIST) --top fdec_lane \
+	    --json $(CHECKS)/scan_lane/chains.json --lengths $(CHECKS)/scan_lane/lengths.hex \
+	    > $(CHECKS)/scan_lane/chains.txt || (cat $(CHECKS)/scan_lane/chains.txt; exit 1)
+	$(if $(LANE_ROUTED),$(call write_sdf,lane,shift,slow,$(LANE_ROUTED)))
+	@$(if $(LANE_ROUTED),SDF=$(CHECKS)/sdf/lane_shift_slow.sdf) $(CHECK_SIM) scan_lane_tb $(CHECKS)/scan_lane/sim.log "SCAN DONE" \
+	    checks/scan_shift_tb.sv $(LANE_NETLIST) $(CELL_MODELS) +lengths=$(CHECKS)/scan_lane/lengths.hex
+	@grep -E "^chain" $(CHECKS)/scan_lane/sim.log
+
+check-scan-top:
+	@echo "== scan shift, top ($(if $(BOTH_ROUTED),routed with delays from the SPEF,$(PARASITICS), zero delay))"
+	$(call need,$(LANE_NETLIST) $(TOP_NETLIST))
+	$(estimate)
+	@mkdir -p $(CHECKS)/scan_top
+	@python3 checks/scan_chains.py $(TOP_NETLIST) --top fdec --block $(LANE_NETLIST):fdec_lane \
+	    --json $(CHECKS)/scan_top/chains.json --lengths $(CHECKS)/scan_top/lengths.hex \
+	    > $(CHECKS)/scan_top/chains.txt || (cat $(CHECKS)/scan_top/chains.txt; exit 1)
+	$(if $(BOTH_ROUTED),$(call write_sdf,top,shift,slow,$(BOTH_ROUTED)))
+	@$(if $(BOTH_ROUTED),SDF=$(CHECKS)/sdf/top_shift_slow.sdf) $(CHECK_SIM) scan_top_tb $(CHECKS)/scan_top/sim.log "SCAN DONE" \
+	    checks/scan_shift_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(CELL_MODELS) +lengths=$(CHECKS)/scan_top/lengths.hex
+	@grep -E "^chain|^lane reset" $(CHECKS)/scan_top/sim.log
+	@echo "chain 16 passes $$(grep -c "passes the retiming" $(CHECKS)/scan_top/chains.txt) reset retiming registers"
+
+# ----------------------------------------------------------------------------
+# Reset from an unknown start
+# ----------------------------------------------------------------------------
+
+# The synthesized netlists run at zero delay
+check-reset-x:
+	@echo "== reset from unknown, synthesized netlists"
+	$(call need,build/top/synth/synth.v build/lane/synth/synth.v $(LANE_NETLIST) $(TOP_NETLIST))
+	$(estimate)
+	@mkdir -p $(CHECKS)/reset_x
+	@$(CHECK_SIM) reset_x_tb $(CHECKS)/reset_x/synth.log "RESET DONE" \
+	    checks/reset_x_tb.sv build/top/synth/synth.v build/lane/synth/synth.v $(CELL_MODELS)
+	@grep -E "samples unknown" $(CHECKS)/reset_x/synth.log
+	@echo "== reset from unknown ($(PARASITICS), $(DELAYS))"
+	$(call write_sdf,top,func,slow,$(BOTH_ROUTED))
+	@SDF=$(CHECKS)/sdf/top_func_slow.sdf $(CHECK_SIM) reset_x_tb $(CHECKS)/reset_x/netlist.log "RESET DONE" \
+	    checks/reset_x_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
+	@grep -E "samples unknown" $(CHECKS)/reset_x/netlist.log
+
+# ----------------------------------------------------------------------------
+# Divider across clk_sym resets
+# ----------------------------------------------------------------------------
+
+# Netlist run at one corner: corner, whether both levels are routed
+define divider_netlist
+	@echo "== divider, $(1) corner ($(PARASITICS), $(DELAYS))"
+	$(call write_sdf,top,func,$(1),$(2))
+	@SDF=$(CHECKS)/sdf/top_func_$(1).sdf $(CHECK_SIM) divider_tb $(CHECKS)/divider/netlist_$(1).log "DIVIDER DONE" \
+	    checks/divider_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
+	@sed -n '/^phase/,/^DIVIDER/p' $(CHECKS)/divider/netlist_$(1).log > $(CHECKS)/divider/table_$(1).txt
+	@echo "$$(grep -c ' pass$$' $(CHECKS)/divider/table_$(1).txt) cases pass, table $(CHECKS)/divider/table_$(1).txt"
+endef
+
+check-divider:
+	@echo "== divider, synthesized netlists at zero delay"
+	$(call need,build/top/synth/synth.v build/lane/synth/synth.v $(LANE_NETLIST) $(TOP_NETLIST))
+	$(estimate)
+	@mkdir -p $(CHECKS)/divider
+	@$(CHECK_SIM) divider_tb $(CHECKS)/divider/synth.log "DIVIDER DONE" \
+	    checks/divider_tb.sv build/top/synth/synth.v build/lane/synth/synth.v $(CELL_MODELS)
+	@echo "$$(grep -c ' pass$$' $(CHECKS)/divider/synth.log) cases pass"
+	$(call divider_netlist,slow,$(BOTH_ROUTED))
+	$(call divider_netlist,fast,$(BOTH_ROUTED))
+	@head -12 $(CHECKS)/divider/table_slow.txt
+
+# ----------------------------------------------------------------------------
+# Flat timing and crossings
+# ----------------------------------------------------------------------------
+
+# Slack with ideal clocks until both levels have their clock trees
+FLAT_CLOCKS := $(if $(BOTH_ROUTED),propagated,ideal)
+
+check-flat-timing:
+	@echo "== flat timing ($(PARASITICS), $(FLAT_CLOCKS) clocks)"
+	$(call need,$(LANE_NETLIST) $(TOP_NETLIST))
+	$(estimate)
+	@mkdir -p $(CHECKS)/timing
+	@printf "%-6s %-5s %-11s %9s %10s %9s %10s  %s\n" mode corner clocks setup_wns setup_tns hold_wns hold_tns result \
+	    > $(CHECKS)/timing/flat_timing.txt
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    case $$corner in slow) lane_spef=$(call lane_spef,slow); top_spef=$(call top_spef,slow);; \
+	                     fast) lane_spef=$(call lane_spef,fast); top_spef=$(call top_spef,fast);; esac; \
+	    MODE=$$mode CORNER=$$corner CLOCKS=$(FLAT_CLOCKS) BUILD=$(CHECKS) \
+	        LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) LANE_SPEF=$$lane_spef TOP_SPEF=$$top_spef \
+	        SUMMARY=$(CHECKS)/timing/flat_timing.txt PATHS=$(CHECKS)/timing/paths_$${mode}_$$corner.txt \
+	        $(PNR) checks/flat_timing.tcl > $(CHECKS)/timing/flat_$${mode}_$$corner.log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -ne 0 ]; then status=1; fi; \
+	    if ! grep -q "^$$mode *$$corner " $(CHECKS)/timing/flat_timing.txt; then \
+	        echo "flat timing $$mode $$corner did not finish"; tail -5 $(CHECKS)/timing/flat_$${mode}_$$corner.log; \
+	        status=1; \
+	    fi; \
+	done; done; \
+	cat $(CHECKS)/timing/flat_timing.txt; exit $$status
+
+check-crossings:
+	@echo "== clock latency and crossings ($(PARASITICS))"
+	$(call need,$(LANE_NETLIST) $(TOP_NETLIST))
+	$(estimate)
+	@mkdir -p $(CHECKS)/timing
+	@status=0; \
+	for corner in slow fast; do \
+	    case $$corner in slow) lane_spef=$(call lane_spef,slow); top_spef=$(call top_spef,slow);; \
+	                     fast) lane_spef=$(call lane_spef,fast); top_spef=$(call top_spef,fast);; esac; \
+	    rm -f $(CHECKS)/timing/crossings_$$corner.txt; \
+	    MODE=func CORNER=$$corner BUILD=$(CHECKS) PARASITICS="$(PARASITICS)" \
+	        LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) LANE_SPEF=$$lane_spef TOP_SPEF=$$top_spef \
+	        REPORT=$(CHECKS)/timing/crossings_$$corner.txt \
+	        $(PNR) checks/crossings.tcl > $(CHECKS)/timing/crossings_$$corner.log 2>&1 || status=1; \
+	    if ! grep -q "^crossings: " $(CHECKS)/timing/crossings_$$corner.txt 2>/dev/null; then \
+	        echo "crossings at the $$corner corner did not finish"; tail -5 $(CHECKS)/timing/crossings_$$corner.log; \
+	        status=1; \
+	    fi; \
+	done; \
+	cat $(CHECKS)/timing/crossings_slow.txt $(CHECKS)/timing/crossings_fast.txt > $(CHECKS)/timing/crossings.txt \
+	    2>/dev/null; \
+	grep -h "FAIL\|^crossings" $(CHECKS)/timing/crossings.txt | head -40; \
+	echo "table: $(CHECKS)/timing/crossings.txt"; exit $$status
