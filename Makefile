@@ -13,6 +13,18 @@ TOP_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 LANE_SDC  := constraints/fdec_lane_func.sdc constraints/fdec_lane_shift.sdc
 TOP_SDC   := constraints/fdec_func.sdc constraints/fdec_shift.sdc
 COMMON    := flow/platform.tcl flow/tracks.tcl
+ROUTING   := flow/corners.tcl flow/clock_report.tcl tools/route_hooks.tcl
+
+# The routing stages take the layout tool's own commands from here
+ROUTE_HOOKS := tools/route_hooks.tcl
+export ROUTE_HOOKS
+
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM      := RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_MERGE  = $(or $(PYTHON_EXE),python3) flow/gds_merge.py --map $(PLATFORM)/sg13g2.map \
+             --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
+             --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
 LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/fdec_lane_typ.lib \
               build/lane/fdec_lane_fast.lib
@@ -20,8 +32,12 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
 .PHONY: FORCE all lane top ci-flow \
         lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place \
         lane-check lane-timing lane-picture lane-equiv lane-early lane-abstract \
+        lane-cts lane-global-route lane-fill lane-detail-route lane-eco lane-gds lane-views \
+        lane-routed lane-routed-timing lane-routed-picture lane-signoff \
         top-synth top-floorplan top-scan top-pdn top-global-place top-place \
-        top-check top-timing top-picture top-early
+        top-check top-timing top-picture top-early \
+        top-cts top-global-route top-fill top-detail-route top-eco top-gds top-views \
+        top-routed top-routed-timing top-routed-picture top-signoff
 
 all: lane top
 
@@ -41,7 +57,7 @@ endef
 # One layout stage: level, script, log name and further settings
 define layout
 	@echo "== $(1) $(3)"
-	@$(4) LEVEL=$(1) BUILD=build/$(1) $(if $(filter top,$(1)),BLOCK_VIEWS="$(LANE_VIEWS)") \
+	@$(4) LEVEL=$(1) BUILD=build/$(1) $(if $(filter top,$(1)),BLOCK_VIEWS="$(TOP_BLOCK_VIEWS)") \
 	    $(PNR) flow/$(2).tcl > build/$(1)/$(3).log 2>&1 || (tail -30 build/$(1)/$(3).log; exit 1)
 endef
 
@@ -124,6 +140,89 @@ $(LANE_VIEWS) &: build/lane/5_detail_place.odb flow/abstract.tcl
 	$(call layout,lane,abstract,abstract_fast,CORNER=fast)
 
 # ----------------------------------------------------------------------------
+# Lane clock trees, routing and views
+# ----------------------------------------------------------------------------
+
+lane-routed: lane-views lane-routed-timing lane-routed-picture
+
+build/lane/6_cts.stamp: build/lane/5_detail_place.odb $(ROUTING) flow/clock_trunks.tcl flow/lane.tcl flow/lane_routing.tcl \
+        flow/cts_lane.tcl FORCE
+	$(stamp)
+build/lane/6_cts.odb: build/lane/6_cts.stamp
+	$(call layout,lane,cts_lane,6_cts)
+
+build/lane/7_global_route.stamp: build/lane/6_cts.odb $(ROUTING) flow/lane.tcl flow/lane_routing.tcl flow/global_route.tcl FORCE
+	$(stamp)
+build/lane/7_global_route.odb: build/lane/7_global_route.stamp
+	$(call layout,lane,global_route,7_global_route)
+
+build/lane/8_fill.stamp: build/lane/7_global_route.odb $(COMMON) flow/lane.tcl flow/lane_routing.tcl flow/fill.tcl FORCE
+	$(stamp)
+build/lane/8_fill.odb: build/lane/8_fill.stamp
+	$(call layout,lane,fill,8_fill)
+
+build/lane/9_detail_route.stamp: build/lane/8_fill.odb $(ROUTING) flow/lane.tcl flow/lane_routing.tcl flow/detail_route.tcl FORCE
+	$(stamp)
+build/lane/9_detail_route.odb: build/lane/9_detail_route.stamp
+	$(call layout,lane,detail_route,9_detail_route)
+
+build/lane/10_eco.stamp: build/lane/9_detail_route.odb $(ROUTING) flow/lane.tcl flow/lane_routing.tcl flow/eco.tcl FORCE
+	$(stamp)
+build/lane/10_eco.odb build/lane/final.def build/lane/final.v &: build/lane/10_eco.stamp
+	$(call layout,lane,eco,10_eco)
+
+lane-cts:          build/lane/6_cts.odb
+lane-global-route: build/lane/7_global_route.odb
+lane-fill:         build/lane/8_fill.odb
+lane-detail-route: build/lane/9_detail_route.odb
+lane-eco:          build/lane/10_eco.odb
+
+# Hand-off views of the routed lane: GDS, abstract, a timing view and SPEF
+# for each corner, each written in a session of its own, netlist and the
+# constraints of both modes
+LANE_ROUTED_VIEWS := build/lane/views/fdec_lane.lef build/lane/views/fdec_lane_slow.lib \
+                     build/lane/views/fdec_lane_typ.lib build/lane/views/fdec_lane_fast.lib
+
+# The top is laid out on the routed lane's views, whose abstract carries the
+# antenna figures of the lane's pins and whose timing views its fixed clock
+# latency
+TOP_BLOCK_VIEWS := $(LANE_ROUTED_VIEWS)
+
+lane-gds: build/lane/views/fdec_lane.gds
+build/lane/views/fdec_lane.gds: build/lane/final.def flow/gds_merge.py
+	@echo "== lane GDS"
+	@mkdir -p $(@D)
+	@$(GDS_MERGE) --def build/lane/final.def --top fdec_lane --out $@ > build/lane/gds_merge.log 2>&1 \
+	    || (tail -20 build/lane/gds_merge.log; exit 1)
+
+$(LANE_ROUTED_VIEWS) build/lane/views/fdec_lane.v &: build/lane/10_eco.odb flow/platform.tcl flow/lane.tcl flow/lane_routing.tcl flow/views.tcl \
+        constraints/fdec_lane_func.sdc
+	$(call layout,lane,views,views_slow,CORNER=slow)
+	$(call layout,lane,views,views_typ,CORNER=typ)
+	$(call layout,lane,views,views_fast,CORNER=fast)
+
+lane-views: build/lane/views/fdec_lane.gds $(LANE_ROUTED_VIEWS) $(LANE_SDC)
+	@cp $(LANE_SDC) build/lane/views/
+	@ls build/lane/views
+
+lane-routed-timing: build/lane/10_eco.odb
+	$(call layout,lane,report_routed,report_routed_func,MODE=func)
+	$(call layout,lane,report_routed,report_routed_shift,MODE=shift)
+	@head -8 build/lane/reports/routed_func.rpt
+	@head -6 build/lane/reports/routed_shift.rpt
+
+lane-routed-picture: build/lane/final.def
+	@DEF=build/lane/final.def IMAGE=build/lane/routed.png RESOLUTION=1.0 \
+	    $(PICTURE) flow/picture.tcl > build/lane/routed_picture.log 2>&1
+	@echo "== lane picture build/lane/routed.png"
+
+# A whole sign-off run on the routed lane
+lane-signoff: build/lane/final.def build/lane/views/fdec_lane.gds build/lane/synth/synth.v
+	@echo "== lane sign-off"
+	@$(SIGNOFF) signoff/fdec_lane.toml -j $(THREADS) --out build/lane/signoff > build/lane/signoff.log 2>&1; \
+	    status=$$?; tail -4 build/lane/signoff.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
@@ -137,7 +236,7 @@ build/top/synth/synth.v: build/top/synth.stamp
 	@RTL_FILES="$(TOP_RTL)" $(SYNTH) fdec constraints/fdec_func.sdc build/top/synth fdec_lane \
 	    > build/top/synth/synth.log 2>&1 || (tail -30 build/top/synth/synth.log; exit 1)
 
-build/top/1_floorplan.stamp: build/top/synth/synth.v $(LANE_VIEWS) $(COMMON) flow/top.tcl flow/floorplan_top.tcl $(TOP_SDC) FORCE
+build/top/1_floorplan.stamp: build/top/synth/synth.v $(TOP_BLOCK_VIEWS) $(COMMON) flow/top.tcl flow/floorplan_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 build/top/1_floorplan.odb: build/top/1_floorplan.stamp
 	$(call layout,top,floorplan_top,1_floorplan)
@@ -179,17 +278,95 @@ top-timing: build/top/5_detail_place.odb
 	$(call layout,top,report_timing,report_timing)
 	@head -8 build/top/reports/placed_timing.rpt
 
-top-picture: build/top/placed.def $(LANE_VIEWS)
-	@DEF=build/top/placed.def IMAGE=build/top/placed.png RESOLUTION=2.5 BLOCK_VIEWS="$(LANE_VIEWS)" \
+top-picture: build/top/placed.def $(TOP_BLOCK_VIEWS)
+	@DEF=build/top/placed.def IMAGE=build/top/placed.png RESOLUTION=2.5 BLOCK_VIEWS="$(TOP_BLOCK_VIEWS)" \
 	    $(PICTURE) flow/picture.tcl > build/top/picture.log 2>&1
 	@echo "== top picture build/top/placed.png"
 
 # The top is judged on its synthesized netlist, which CI builds without a
-# layout
+# layout, with the early views of the placed lane
 top-early: build/top/synth/synth.v
 	@echo "== top early sign-off"
-	@$(SIGNOFF) signoff/fdec.toml --early build/top/synth/synth.v --out build/top/early \
+	@$(SIGNOFF) signoff/fdec.toml -D lane_views=build/lane --early build/top/synth/synth.v --out build/top/early \
 	    > build/top/early.log 2>&1; status=$$?; tail -8 build/top/early.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Top clock trees, routing and views
+# ----------------------------------------------------------------------------
+
+top-routed: top-views top-routed-timing top-routed-picture
+
+build/top/6_cts.stamp: build/top/5_detail_place.odb $(TOP_BLOCK_VIEWS) $(ROUTING) flow/clock_trunks.tcl \
+        flow/top.tcl flow/top_routing.tcl flow/cts_top.tcl FORCE
+	$(stamp)
+build/top/6_cts.odb: build/top/6_cts.stamp
+	$(call layout,top,cts_top,6_cts)
+
+build/top/7_global_route.stamp: build/top/6_cts.odb $(ROUTING) flow/top.tcl flow/top_routing.tcl flow/global_route.tcl FORCE
+	$(stamp)
+build/top/7_global_route.odb: build/top/7_global_route.stamp
+	$(call layout,top,global_route,7_global_route)
+
+build/top/8_fill.stamp: build/top/7_global_route.odb $(COMMON) flow/top.tcl flow/top_routing.tcl flow/fill.tcl FORCE
+	$(stamp)
+build/top/8_fill.odb: build/top/8_fill.stamp
+	$(call layout,top,fill,8_fill)
+
+build/top/9_detail_route.stamp: build/top/8_fill.odb $(ROUTING) flow/top.tcl flow/top_routing.tcl flow/detail_route.tcl FORCE
+	$(stamp)
+build/top/9_detail_route.odb: build/top/9_detail_route.stamp
+	$(call layout,top,detail_route,9_detail_route)
+
+build/top/10_eco.stamp: build/top/9_detail_route.odb $(ROUTING) flow/top.tcl flow/top_routing.tcl flow/eco.tcl FORCE
+	$(stamp)
+build/top/10_eco.odb build/top/final.def build/top/final.v &: build/top/10_eco.stamp
+	$(call layout,top,eco,10_eco)
+
+top-cts:          build/top/6_cts.odb
+top-global-route: build/top/7_global_route.odb
+top-fill:         build/top/8_fill.odb
+top-detail-route: build/top/9_detail_route.odb
+top-eco:          build/top/10_eco.odb
+
+# Hand-off views of the routed top, as for the lane. The GDS takes the
+# lane's GDS for its four instances.
+TOP_ROUTED_VIEWS := build/top/views/fdec.lef build/top/views/fdec_slow.lib \
+                    build/top/views/fdec_typ.lib build/top/views/fdec_fast.lib
+
+top-gds: build/top/views/fdec.gds
+build/top/views/fdec.gds: build/top/final.def build/lane/views/fdec_lane.gds build/lane/views/fdec_lane.lef flow/gds_merge.py
+	@echo "== top GDS"
+	@mkdir -p $(@D)
+	@$(GDS_MERGE) --def build/top/final.def --top fdec --out $@ \
+	    --lef build/lane/views/fdec_lane.lef --gds build/lane/views/fdec_lane.gds \
+	    > build/top/gds_merge.log 2>&1 || (tail -20 build/top/gds_merge.log; exit 1)
+
+$(TOP_ROUTED_VIEWS) build/top/views/fdec.v &: build/top/10_eco.odb flow/platform.tcl flow/top.tcl flow/top_routing.tcl \
+        flow/views.tcl constraints/fdec_func.sdc
+	$(call layout,top,views,views_slow,CORNER=slow)
+	$(call layout,top,views,views_typ,CORNER=typ)
+	$(call layout,top,views,views_fast,CORNER=fast)
+
+top-views: build/top/views/fdec.gds $(TOP_ROUTED_VIEWS) $(TOP_SDC)
+	@cp $(TOP_SDC) build/top/views/
+	@ls build/top/views
+
+top-routed-timing: build/top/10_eco.odb
+	$(call layout,top,report_routed,report_routed_func,MODE=func)
+	$(call layout,top,report_routed,report_routed_shift,MODE=shift)
+	@head -10 build/top/reports/routed_func.rpt
+	@head -6 build/top/reports/routed_shift.rpt
+
+top-routed-picture: build/top/final.def $(TOP_BLOCK_VIEWS)
+	@DEF=build/top/final.def IMAGE=build/top/routed.png RESOLUTION=2.5 BLOCK_VIEWS="$(TOP_BLOCK_VIEWS)" \
+	    $(PICTURE) flow/picture.tcl > build/top/routed_picture.log 2>&1
+	@echo "== top picture build/top/routed.png"
+
+# A whole sign-off run on the routed top, after the lane's
+top-signoff: build/top/final.def build/top/views/fdec.gds build/top/synth/synth.v $(LANE_ROUTED_VIEWS)
+	@echo "== top sign-off"
+	@$(SIGNOFF) signoff/fdec.toml -j $(THREADS) --out build/top/signoff > build/top/signoff.log 2>&1; \
+	    status=$$?; tail -4 build/top/signoff.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# top_routing.tcl
+# Top settings from clock trees to fill
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Trunks run on Metal5 and TopMetal1 under a rule of double spacing. Metal5
+# is also drawn at double width, and TopMetal1 keeps its minimum width of
+# 1.64 um, which is already wide.
+set trunk_bottom     Metal5
+set trunk_top        TopMetal1
+set trunk_width      {Metal5 *2}
+set trunk_spacing    {Metal5:TopMetal1 *2}
+set cluster_diameter 60
+set buffer_distance  400
+set tree_skew        0.05
+
+# ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+
+set root_cells {
+    u_clocks.u_sym_mux.u_cell
+    u_clocks.dec_level$_DFFE_PP0P_
+    u_clocks.pkt_level$_DFFE_PP0P_
+    u_clocks.u_dec_buf.u_cell
+    u_clocks.u_dec_mux.u_cell
+    u_clocks.u_pkt_buf.u_cell
+    u_clocks.u_pkt_mux.u_cell
+    u_clocks.u_pkt_out_buf.u_cell
+}
+set divider_cells    {u_clocks.dec_level$_DFFE_PP0P_ u_clocks.pkt_level$_DFFE_PP0P_}
+set branch_cell      sg13g2_buf_8
+set clock_gate_cell  sg13g2_slgcp_1
+
+# Branches and trees are matched in steps of one buffer, about 0.1 ns at
+# the slow corner
+set match_cell       sg13g2_buf_4
+set match_step       0.10
+set tree_cells       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set hold_margin      0.1
+set antenna_cell     sg13g2_antennanp
+
+# ----------------------------------------------------------------------------
+# Routing capacity
+# ----------------------------------------------------------------------------
+
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set filler_cells     {sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set abstract_open_layers {}

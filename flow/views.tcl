@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# views.tcl
+# Hand-off views of a routed level, one corner
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+source flow/$::env(LEVEL)_routing.tcl
+
+set views $build/views
+file mkdir $views
+read_db $build/10_eco.odb
+
+# ----------------------------------------------------------------------------
+# Constraints without drivers
+# ----------------------------------------------------------------------------
+
+# The timing view must not count the driving cell of the level's constraints
+# into its arcs, since the level above drives each pin with its own cells,
+# and that cell would be the slow library's at every corner.
+set file [open $sdc_func]
+set lines [split [read $file] \n]
+close $file
+set file [open $build/views_$corner.sdc w]
+foreach line $lines {
+    if {![string match set_driving_cell* [string trim $line]]} { puts $file $line }
+}
+close $file
+
+set ::clock_tree_built 1
+read_sdc $build/views_$corner.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# One rules file serves all corners. Its capacitance is scaled by 1.12 at
+# the slow and 0.88 at the fast corner, as the sign-off extraction does, by
+# the unit in the SPEF's header.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/extracted_$corner.spef
+
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set file [open $build/extracted_$corner.spef]
+set text [read $file]
+close $file
+regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
+set file [open $views/${design}_$corner.spef w]
+puts -nonewline $file $text
+close $file
+file delete $build/extracted_$corner.spef
+
+read_spef $views/${design}_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+if {$corner ne "slow"} { exit }
+
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+
+write_verilog $views/$design.v
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+# Layers that the level keeps free for the level above, such as TopMetal1
+# over the lane between its supply straps, are taken out of the closed
+# layers.
+set file [open $views/$design.lef]
+set text [read $file]
+close $file
+foreach layer $abstract_open_layers {
+    regsub "\n    LAYER $layer ;\n     RECT \[^;\]*;" $text {} text
+}
+set file [open $views/$design.lef w]
+puts -nonewline $file $text
+close $file

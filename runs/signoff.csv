@@ -1,0 +1,15 @@
+name,figure,value
+fdec_lane,bench_latency_cycles,1087
+fdec_lane,bench_payload_mbps,3999
+fdec_lane,cell_area_um2,313410
+fdec_lane,core_area_um2,1.35126e+06
+fdec_lane,die_area_um2,1.37129e+06
+fdec_lane,excepted_endpoints,0
+fdec_lane,exceptions,2
+fdec_lane,hold_slack_ns,0.10322
+fdec_lane,period_ns,7.5
+fdec_lane,power_mw,19.2368
+fdec_lane,setup_slack_ns,0.924542
+fdec_lane,synth_cells,19524
+fdec_lane,timed_endpoints,11898
+fdec_lane,wire_length_um,1.17552e+06
