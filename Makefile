@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include checks/checks.mk
 
 THREADS   ?= 4
 export THREADS
@@ -29,7 +30,7 @@ GDS_MERGE  = $(or $(PYTHON_EXE),python3) flow/gds_merge.py --map $(PLATFORM)/sg1
 LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/fdec_lane_typ.lib \
               build/lane/fdec_lane_fast.lib
 
-.PHONY: FORCE all lane top ci-flow \
+.PHONY: FORCE all lane top ci ci-flow ci-function-top ci-function-lane \
         lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place \
         lane-check lane-timing lane-picture lane-equiv lane-early lane-abstract \
         lane-cts lane-global-route lane-fill lane-detail-route lane-eco lane-gds lane-views \
@@ -382,3 +383,22 @@ ci-flow:
 	$(MAKE) lane-early
 	$(MAKE) lane-abstract
 	$(MAKE) top-early
+
+# The test command: the model's own check and the cases generated from it,
+# the bench and its mutants at both levels, then the flow above
+ci: tools-check
+	python3 model/check_model.py
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	$(MAKE) -j2 ci-function-top ci-function-lane
+	$(MAKE) ci-flow
+
+ci-function-top:
+	@mkdir -p build/ci
+	@$(SIGNOFF) signoff/fdec.toml --only lock,design,bench,mutants --out build/ci/fdec \
+	    > build/ci/fdec.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec.log; exit $$status
+
+ci-function-lane:
+	@mkdir -p build/ci
+	@$(SIGNOFF) signoff/fdec_lane.toml --only lock,design,bench,mutants --out build/ci/fdec_lane \
+	    > build/ci/fdec_lane.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec_lane.log; exit $$status

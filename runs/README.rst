@@ -10,8 +10,12 @@ Runs
 Every run that decided something is listed below with the commit of its
 inputs. Slack is at the slow corner with scan registers, 5% derates and the
 specification's uncertainty, on ideal clocks and wires estimated from
-placement. Overflow and DRC count are blank until a run reaches global or
-detailed routing. Area is standard-cell area without SRAMs.
+placement. Overflow (OF) is the number of global-route edges short of tracks, and DRC
+the router's violations. Area is standard-cell area without SRAMs. Runs from
+lane_route on are on extracted parasitics where they reached sign-off; the
+top's clock tree run is on wires estimated from placement. Runs from
+lane_route on used the flow of commit 62d651e, which was then still in the
+work tree on top of b9cdb51.
 
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 Run                       Level   Commit      Stage reached       WNS (ns)   TNS (ns)  Hold      OF   DRC          Area (um2)
@@ -20,6 +24,8 @@ first_count               lane    7c7a7e2     synthesis           n/a        n/a
 first_count               top     7c7a7e2     synthesis           n/a        n/a                                   327,968
 first_placement           lane    b9cdb51     detailed placement  +0.894     0.000                                 see record
 first_placement           top     b9cdb51     detailed placement  +0.828     0.000                                 see record
+lane_route                lane    62d651e     sign-off (OPEN)     +0.925     0.000     +0.103    0    0            313,410
+top_clock_tree            top     62d651e     global route        +0.855     0.000     +0.101    826               424,426
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -28,3 +34,7 @@ The records are:
   ``CHASE_PATTERNS``.
 * ``first_placement.rst``: the first placement of both levels on the designed
   floorplan.
+* ``lane_route.rst``: the lane's clock trees, routing and first whole
+  sign-off (excerpt in ``lane_signoff.txt``, picture in ``lane_routed.png``).
+* ``top_clock_tree.rst``: the top's clock trees and the global route that
+  overflowed at the inner corner.

@@ -10,3 +10,12 @@ PNR      = laypnr -exit
 PICTURE  = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 EQUIV    = tools/eqcheck.sh
 SIGNOFF  = signoff run
+
+# Commands the flow and its checks need on the machine
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy openroad verilator signoff
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

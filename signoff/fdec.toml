@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# fdec.toml
+# Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/fdec.limits.toml"
+design  = "design.json"
+
+[vars]
+lane_views = "build/lane/views"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0, scan_mode = 0 }
+stage  = "layout"
+reason = "scan chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Modes and layout (flow)
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fdec_shift.sdc"]
+
+# Scan ports in func, where the chains hold still: a quarter of the period of
+# the fastest clock that a chain end can be on
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 1.875]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.875]
+
+# Top scan chain 16 starts on clk_sym and passes to clk_dec and clk_pkt
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "lockup latches where top scan chain 16 passes between clock domains"
+
+# The lane partition, hardened on its own, by the views of its routed
+# layout. The early run in CI takes those of the placed lane (-D lane_views).
+[[macro]]
+name = "fdec_lane"
+lef  = "$lane_views/fdec_lane.lef"
+gds  = "$lane_views/fdec_lane.gds"
+lib  = { slow = "$lane_views/fdec_lane_slow.lib", typical = "$lane_views/fdec_lane_typ.lib", fast = "$lane_views/fdec_lane_fast.lib" }
+report = "build/lane/signoff/report.json"
+
+[files]
+synth = "build/top/synth/synth.v"
+def   = "build/top/final.def"
+gds   = "build/top/views/fdec.gds"
