@@ -39,27 +39,32 @@ give 415.8 um. The plan's 340 um rested on an estimate of 13,000 cells.
 Channels between neighbouring lanes are 24.96 um across and 26.46 um
 upright, on the site and row grid, against a limit of 30 um. A margin of
 12.48 um (x) and 11.34 um (y) separates the core from the outer edges of the
-die.
+die. Along the two edges of the notch the margin is 20.16 um and belongs to
+the core. It holds 17.76 um of rows beside ``u_lane3`` and five rows
+(18.90 um) below lanes 0 and 1, for the buffers of the sample, clock, reset
+and scan ports, which would otherwise stand far from their pins.
 
 1.2 Outline Derivation
 ----------------------
 
 The bounding box and the notch follow from the region sizes as shown below.
-The inner corner of the L lies one margin outside the east edge of
-``u_lane3`` and one margin below the row of lanes 2, 0 and 1.
+The inner corner of the L lies one notch margin outside the east edge of
+``u_lane3`` and one notch margin below the row of lanes 2, 0 and 1.
 
 =============  ===============================================  ===========
 Dimension      Sum (um)                                         Value (um)
 =============  ===============================================  ===========
 Width          2 x 12.48 + 3 x 1,170.24 + 2 x 24.96             3,585.60
 Height         2 x 11.34 + 2 x 1,171.80 + 2 x 26.46 + 415.80    2,835.00
-Notch width    3,585.60 - (12.48 + 1,170.24 + 12.48)            2,390.40
-Notch height   11.34 + 1,171.80 + 26.46 - 11.34                 1,198.26
+Notch width    3,585.60 - (12.48 + 1,170.24 + 20.16)            2,382.72
+Notch height   11.34 + 1,171.80 + 26.46 - 20.16                 1,189.44
 =============  ===============================================  ===========
 
-The outline runs through (0, 0), (1,195.20, 0), (1,195.20, 1,198.26),
-(3,585.60, 1,198.26), (3,585.60, 2,835.00) and (0, 2,835.00). It covers
-7.30 mm2 of the 10.17 mm2 bounding box.
+The outline runs through (0, 0), (1,202.88, 0), (1,202.88, 1,189.44),
+(3,585.60, 1,189.44), (3,585.60, 2,835.00) and (0, 2,835.00). It covers
+7.33 mm2 of the 10.17 mm2 bounding box. The core follows the outline at the
+outer margins and stops 2.40 um (x) and 1.26 um (y) short of the notch
+edges, which leaves room for the pins.
 
 2. Regions
 ==========
@@ -67,23 +72,42 @@ The outline runs through (0, 0), (1,195.20, 0), (1,195.20, 1,198.26),
 The regions are placed as listed below. Lanes 2, 0 and 1 form one row under
 the top band, and ``u_lane3`` sits under ``u_lane2``.
 
-=========  =====================  =====================  ==================================================
-Region     Lower left (um)        Upper right (um)       Contents
-=========  =====================  =====================  ==================================================
-u_lane3    12.48, 11.34           1,182.72, 1,183.14     Lane 3, east edge along the notch
-u_lane2    12.48, 1,209.60        1,182.72, 2,381.40     Lane 2, south-east corner at the inner corner
-u_lane0    1,207.68, 1,209.60     2,377.92, 2,381.40     Lane 0, south edge along the notch
-u_lane1    2,402.88, 1,209.60     3,573.12, 2,381.40     Lane 1, south edge along the notch
-Top band   12.48, 2,407.86        3,573.12, 2,823.66     Packet logic, registers and the four buffer SRAMs
-Channels                                                 24.96 um across, 26.46 um upright
-Notch      1,195.20, 0            3,585.60, 1,198.26     Outside the outline, left to the equalizer
-=========  =====================  =====================  ==================================================
+=============  =====================  =====================  ==================================================
+Region         Lower left (um)        Upper right (um)       Contents
+=============  =====================  =====================  ==================================================
+u_lane3        12.48, 11.34           1,182.72, 1,183.14     Lane 3, east edge along the notch
+u_lane2        12.48, 1,209.60        1,182.72, 2,381.40     Lane 2, south-east corner at the inner corner
+u_lane0        1,207.68, 1,209.60     2,377.92, 2,381.40     Lane 0, south edge along the notch
+u_lane1        2,402.88, 1,209.60     3,573.12, 2,381.40     Lane 1, south edge along the notch
+Top band       12.48, 2,407.86        3,573.12, 2,823.66     Packet logic, registers and the four buffer SRAMs
+West margin    1,182.72, 11.34        1,200.48, 1,209.60     Rows for the port buffers of lanes 2 and 3, the
+                                                             clock root and the corner pins
+North margin   1,200.48, 1,190.70     3,573.12, 1,209.60     Rows for the port buffers of lanes 0 and 1 and the
+                                                             scan ports
+Channels                                                     24.96 um across, 26.46 um upright
+Notch          1,202.88, 0            3,585.60, 1,189.44     Outside the outline, left to the equalizer
+=============  =====================  =====================  ==================================================
 
-The clock root, the divider and the reset synchronizers are placed in the
-channel crossing at the inner corner, where ``clk_sym``, the resets and the
-test pins enter. The retiming register of each lane reset and its
-``scan_mode`` gate are top cells, placed in the channel beside the reset pins
-of that lane, because the lane has no ``scan_mode`` port.
+The channel between ``u_lane2`` and ``u_lane0`` has no rows. It is the only
+path for wires between the inner corner and the band, and cells placed there
+had taken its tracks. The channel between ``u_lane3`` and ``u_lane2`` has
+rows, which are fed through the west margin, since TopMetal1 in that channel
+carries the bridges between the supply pins of the two lanes. The channel
+between ``u_lane0`` and ``u_lane1`` and the channel beneath the band have
+rows.
+
+The clock root, the divider and the reset synchronizers are placed at the
+inner corner: the root in the west margin beside the ``clk_sym`` pin, about
+65 um south of the corner, and the synchronizers in the rows around the
+corner. The retiming register of each lane reset and its ``scan_mode`` gate
+are top cells, placed beside the reset pins of that lane, because the lane
+has no ``scan_mode`` port.
+
+The 38 output nets of ``u_lane3`` (``out_valid``, ``out_start``,
+``out_data``, ``sts_corrected`` and ``sts_double``) take no repeaters, and
+their merge registers are held to a region eight rows high at the south
+edge of the band, from x 842.72 to 1,182.72, above the routing column of
+``u_lane2`` (section 5).
 
 3. Pins
 =======
@@ -101,16 +125,18 @@ Lane 0 samples    rx0_sample_a, rx0_sample_b, rx0_block_start   North edge of th
 Lane 1 samples    rx1_sample_a, rx1_sample_b, rx1_block_start   North edge of the notch   x 3,503 to 3,568, below the lane pins
 Lane 2 samples    rx2_sample_a, rx2_sample_b, rx2_block_start   West edge of the notch    Just below the inner corner
 Lane 3 samples    rx3_sample_a, rx3_sample_b, rx3_block_start   West edge of the notch    Beside the lane pins, near y 11 to 80
-Clock and resets  clk_sym, rst_sym_n, rst_dec_n, rst_pkt_n,     West edge of the notch    From y 1,120 downwards, below the lane 2
-                  scan_clk, scan_mode, scan_en                                            samples
-Scan chain ends   scan_in, scan_out                             North edge of the notch   From x 1,210 eastwards
+Clock and resets  clk_sym, rst_sym_n, rst_dec_n, rst_pkt_n,     West edge of the notch    From y 1,120 downwards, 11.76 um apart, below
+                  scan_clk, scan_mode, scan_en                                            the lane 2 samples
+Scan chain ends   scan_in, scan_out                             North edge of the notch   From x 1,220 eastwards, 5.76 um apart
 Packet output     pkt_data, pkt_valid, pkt_sop, pkt_eop,        North edge                Centred on x 1,793, in the gap between the
                   pkt_error, pkt_empty, pkt_type, pkt_ready,                              buffer SRAMs
                   clk_pkt_out
 ================  ============================================  ========================  ==============================================
 
-The placed top measured every sample pin within 86.8 um of its lane pin
-(record first_placement).
+Pins on the notch edges stand 0.42 um inside the outline, because the
+router counts the notch as an obstruction and a pin that touches it is a
+short. The placed top measured every sample pin within 97.1 um of its lane
+pin (record top_route).
 
 3.2 Lane
 --------

@@ -22,12 +22,14 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The scan muxes, the divider registers and the buffers of the divided
-# clocks stand together in the channel crossing next to the clk_sym pin.
-# Placement had put the divided clocks' buffers beneath the band, 1.2 mm
-# from their registers, and the divided clocks left the root up to 1.2 ns
-# later than with all of them at the corner.
-set root_x [expr {$column_ux + $channel_x / 2}]
-set root_y [expr {$core_ly + $lane_height + $channel_y / 2}]
+# clocks stand together in the notch margin beside the clk_sym pin, just
+# south of the inner corner. Placement had put the divided clocks' buffers
+# beneath the band, 1.2 mm from their registers, and the divided clocks left
+# the root up to 1.2 ns later than with all of them at the corner. In the
+# channel crossing itself the root's cells spread along the rows and took
+# the tracks that the lane 2 samples need to enter their channel.
+set root_x [expr {$column_ux + $notch_rows_x / 2}]
+set root_y $pins_corner_top
 foreach name $root_cells {
     set inst [$block findInst $name]
     $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]

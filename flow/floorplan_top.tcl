@@ -67,14 +67,16 @@ foreach name [concat $sram_west $sram_east] {
 # lanes keep rows for buffers
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
-# The channel between u_lane3 and u_lane2 is closed at both ends, by the die
-# edge and the notch, so no supply strap could reach rails in it. It keeps
-# no rows and carries wires alone.
-set channel_ly [ord::microns_to_dbu [expr {[lindex [dict get $lane_places u_lane3] 1] + $lane_height}]]
-set channel_uy [ord::microns_to_dbu [lindex [dict get $lane_places u_lane2] 1]]
+# The channel between u_lane2 and u_lane0 keeps no rows. It carries the
+# wires between the inner corner and the band, and cells in it had taken
+# the tracks that those wires need.
+set channel [list [ord::microns_to_dbu $column_ux] [ord::microns_to_dbu $row_y] \
+                  [ord::microns_to_dbu [lindex [dict get $lane_places u_lane0] 0]] \
+                  [ord::microns_to_dbu [expr {$row_y + $lane_height}]]]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $channel_ly && [$box yMax] <= $channel_uy} {
+    if {[$box xMin] >= [lindex $channel 0] && [$box xMax] <= [lindex $channel 2] &&
+        [$box yMin] >= [lindex $channel 1] && [$box yMax] <= [lindex $channel 3]} {
         odb::dbRow_destroy $row
     }
 }
@@ -100,14 +102,17 @@ foreach pair [list $sram_west $sram_east] {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Places a pin with its shape inside the die, touching the edge. side is the
-# direction from the edge into the die.
+# Places a pin with its shape inside the die. side is the direction from the
+# edge into the die. The router counts the notch as an obstruction, so a pin
+# on a notch edge (north or west) stands one gap inside it. Touching the
+# notch, every such pin was a short.
 proc place_edge_pin {port x y side} {
     set length $::pin_length
+    set inset [expr {$::pin_notch_gap + $length / 2}]
     switch $side {
-        north { place_pin -pin_name $port -layer $::pin_layer_v -location [list $x [expr {$y + $length / 2}]] -pin_size [list 0.42 $length] }
+        north { place_pin -pin_name $port -layer $::pin_layer_v -location [list $x [expr {$y + $inset}]] -pin_size [list 0.42 $length] }
         south { place_pin -pin_name $port -layer $::pin_layer_v -location [list $x [expr {$y - $length / 2}]] -pin_size [list 0.42 $length] }
-        east  { place_pin -pin_name $port -layer $::pin_layer_h -location [list [expr {$x + $length / 2}] $y] -pin_size [list $length 0.42] }
+        west  { place_pin -pin_name $port -layer $::pin_layer_h -location [list [expr {$x - $inset}] $y] -pin_size [list $length 0.42] }
     }
 }
 
@@ -143,7 +148,7 @@ foreach {lane start direction} [list 3 [expr {$margin_y + 4.2}] 1 2 [expr {$notc
     }]]
     set y $start
     foreach entry [lreverse $ranked] {
-        place_edge_pin rx${lane}_[lindex $entry 0] $notch_x [expr {round($y / 0.42) * 0.42}] east
+        place_edge_pin rx${lane}_[lindex $entry 0] $notch_x [expr {round($y / 0.42) * 0.42}] west
         set y [expr {$y + $direction * $y_step}]
     }
 }
@@ -151,15 +156,16 @@ foreach {lane start direction} [list 3 [expr {$margin_y + 4.2}] 1 2 [expr {$notc
 # Clock, resets and test controls below the lane 2 samples at the inner corner
 set y $pins_corner_top
 foreach port $pins_corner {
-    place_edge_pin $port $notch_x [expr {round($y / 0.42) * 0.42}] east
+    place_edge_pin $port $notch_x [expr {round($y / 0.42) * 0.42}] west
     set y [expr {$y - 4 * $y_step}]
 }
 
-# Scan chain ends along the notch from the inner corner
+# Scan chain ends along the notch from the inner corner, two tracks apart
+# so that their port buffers spread along the margin rows
 set x $pins_scan_west
 foreach port [get_ports {scan_in* scan_out*}] {
     place_edge_pin [get_name $port] [expr {round($x / 0.48) * 0.48}] $notch_y north
-    set x [expr {$x + $pin_step}]
+    set x [expr {$x + $scan_pin_step}]
 }
 
 # Packet bus in the middle of the north edge, in the gap between the SRAMs

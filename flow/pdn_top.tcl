@@ -67,7 +67,21 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
+# TopMetal1 in the channel between u_lane3 and u_lane2 is left to the
+# bridges below. A blockage held there while the grid is built keeps the
+# via stacks from the channel's Metal4 straps to TopMetal2 off it, since
+# their TopMetal1 pads stood too close to the bridges of the other supply.
+# The channel's rails are fed through the notch margin instead.
+set channel_lx [ord::microns_to_dbu $core_lx]
+set channel_ly [ord::microns_to_dbu [expr {$core_ly + $lane_height}]]
+set channel_ux [ord::microns_to_dbu $column_ux]
+set channel_uy [ord::microns_to_dbu $row_y]
+set channel_block [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+    $channel_lx $channel_ly $channel_ux $channel_uy]
+
 pdngen
+
+odb::dbObstruction_destroy $channel_block
 
 # ----------------------------------------------------------------------------
 # Bridges to u_lane3
@@ -93,5 +107,47 @@ foreach net {VDD VSS} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# u_lane3 bus over u_lane2
+# ----------------------------------------------------------------------------
+
+# The output nets of u_lane3 cross u_lane2 on TopMetal1, in the column that
+# the lane's grid leaves free above its north pins. They take no repeaters,
+# because no row lies under that column and repeaters would pull the nets
+# into the channel between u_lane2 and u_lane0. The two configuration nets
+# stay free, since scan stitching still rewires their registers.
+set lane3_bus {}
+foreach iterm [[$block findInst u_lane3] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^(out_|sts_)} $name]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $net setDoNotTouch 1
+    lappend lane3_bus [$net getName]
+}
+puts "u_lane3 bus nets held from repair: [llength $lane3_bus]"
+
+# Their merge registers stay at the south edge of the band, above the
+# column. Between u_lane3's pins and the band the nearest rows lie in the
+# channels, where the placer had put them. A region over the whole band
+# takes the band from the other cells, so the region is eight rows high.
+set merge_lx [expr {$column_ux - 340.0}]
+set merge_uy [expr {$band_ly + 8 * 3.78}]
+set region [odb::dbRegion_create $block lane3_merge]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $merge_lx] [ord::microns_to_dbu $band_ly] \
+    [ord::microns_to_dbu $column_ux] [ord::microns_to_dbu $merge_uy]
+set group [odb::dbGroup_create $region lane3_merge]
+set members 0
+foreach name $lane3_bus {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "u_lane3" || ![$iterm isInputSignal]} continue
+        $group addInst $inst
+        incr members
+    }
+}
+puts "u_lane3 merge cells held to the band: $members"
 
 write_db $build/3_pdn.odb

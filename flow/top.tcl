@@ -28,6 +28,14 @@ set channel_x       24.96
 set channel_y       26.46
 set band_height     415.80
 
+# The margins along the notch hold rows for the sample port buffers, the
+# scan ports and the clock root, so that these cells stand at their pins and
+# not in the channel between u_lane2 and u_lane0. Five rows and 37 sites
+# leave 2.4 and 1.26 um to the notch for the pins.
+set notch_margin    20.16
+set notch_rows_x    17.76
+set notch_rows_y    18.90
+
 # Places of the lanes, core and die, from the sizes above
 proc round_um {value} { format %.2f $value }
 set core_lx   $margin_x
@@ -38,8 +46,10 @@ set core_ux   [round_um [expr {$core_lx + 3 * $lane_width + 2 * $channel_x}]]
 set band_ly   [round_um [expr {$row_y + $lane_height + $channel_y}]]
 set core_uy   [round_um [expr {$band_ly + $band_height}]]
 set column_ux [round_um [expr {$core_lx + $lane_width}]]
-set notch_x   [round_um [expr {$column_ux + $margin_x}]]
-set notch_y   [round_um [expr {$row_y - $margin_y}]]
+set notch_x   [round_um [expr {$column_ux + $notch_margin}]]
+set notch_y   [round_um [expr {$row_y - $notch_margin}]]
+set core_notch_x [round_um [expr {$column_ux + $notch_rows_x}]]
+set core_notch_y [round_um [expr {$row_y - $notch_rows_y}]]
 set die_ux    [round_um [expr {$core_ux + $margin_x}]]
 set die_uy    [round_um [expr {$core_uy + $margin_y}]]
 
@@ -50,8 +60,8 @@ set lane_places [list \
     u_lane1 [list [round_um [expr {$core_lx + 2 * $pitch_x}]] $row_y]]
 
 set die_area  [list 0 0 $notch_x 0 $notch_x $notch_y $die_ux $notch_y $die_ux $die_uy 0 $die_uy]
-set core_area [list $core_lx $core_ly $column_ux $core_ly $column_ux $row_y $core_ux $row_y \
-                    $core_ux $core_uy $core_lx $core_uy]
+set core_area [list $core_lx $core_ly $core_notch_x $core_ly $core_notch_x $core_notch_y \
+                    $core_ux $core_notch_y $core_ux $core_uy $core_lx $core_uy]
 set band_area [list $core_lx $band_ly $core_ux $core_uy]
 
 # ----------------------------------------------------------------------------
@@ -76,12 +86,14 @@ set sram_east       {u_buffer.u_buffer_ram2.u_macro u_buffer.u_buffer_ram3.u_mac
 set pin_layer_h     Metal3
 set pin_layer_v     Metal4
 set pin_length      2.0
+set pin_notch_gap   0.42
 set pins_corner     {clk_sym rst_sym_n rst_dec_n rst_pkt_n scan_clk scan_mode scan_en}
 set pins_corner_top 1120.0
-set pins_scan_west  1210.0
+set pins_scan_west  1220.0
 set pins_packet     {pkt_data* pkt_valid pkt_sop pkt_eop pkt_error pkt_empty* pkt_type* pkt_ready clk_pkt_out}
 set pins_packet_mid 1792.80
 set pin_step        2.88
+set scan_pin_step   5.76
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -134,9 +146,12 @@ set utilization_placed_max 62.0
 set utilization_region     band
 set lane_top    [round_um [expr {$row_y + $lane_height}]]
 set regions [list \
-    top      [list [list $core_lx $core_ly $column_ux $row_y] [list $core_lx $row_y $core_ux $core_uy]] \
+    top      [list [list $core_lx $core_ly $core_notch_x $core_notch_y] [list $core_lx $core_notch_y $core_ux $core_uy]] \
     band     [list $band_area] \
-    channels [list [list $column_ux $row_y [lindex [dict get $lane_places u_lane0] 0] $lane_top] \
+    channels [list [list $column_ux $core_ly $core_notch_x $core_notch_y] \
+                   [list $core_lx [round_um [expr {$core_ly + $lane_height}]] $column_ux $row_y] \
+                   [list $column_ux $core_notch_y $core_ux $row_y] \
+                   [list $column_ux $row_y [lindex [dict get $lane_places u_lane0] 0] $lane_top] \
                    [list [round_um [expr {$core_lx + $pitch_x + $lane_width}]] $row_y \
                          [lindex [dict get $lane_places u_lane1] 0] $lane_top] \
                    [list $core_lx $lane_top $core_ux $band_ly]]]
