@@ -412,6 +412,9 @@ packet first, and otherwise the next data packet from the buffer.
 every word of the packet. At ``pkt_eop``, ``pkt_empty`` gives the pad bytes of
 the last word (0 for a packet closed by a cut-off) and ``pkt_error`` the
 result of the CRC or the cut-off. Data packets leave exactly as on the line.
+After a reset of the clk_pkt domain every ``pkt_`` output is 0 until the first
+word is sent, and ``pkt_empty`` and ``pkt_error`` are 0 on every word without
+``pkt_eop``.
 
 A status packet waits for a data packet boundary at the output register.
 Its ``pkt_empty`` is 4.
@@ -445,7 +448,8 @@ of two words: a header of type 4, destination 0x00, length 8 and the count of
 status packets sent as its sequence, then a word with op 0x02, the address,
 the tag and the data read in the layout above, and the CRC. The CRC of a
 reply is computed a byte a cycle, so a reply is ready 29 clk_pkt cycles after
-its read is applied. The sequence count advances when the second word of a
+its read is applied, and reads less than about 30 clk_pkt cycles apart can
+fill the queue. The sequence count advances when the second word of a
 status packet loads into the output register.
 
 5. Clocks and Resets
@@ -491,6 +495,10 @@ for at least two periods of their own clock.
 ``rst_dec_n`` and ``rst_pkt_n`` are synchronized on both edges to their own
 running clock, so that a domain in reset changes its outputs only on its own
 clock edges and the running neighbours never sample an asynchronous change.
+The synchronizer and the retiming register delay the reset by up to three
+edges of the domain's clock, so ``pkt_valid`` is 0 from the fourth clk_pkt
+edge after ``rst_pkt_n`` falls, and a packet never continues after the
+release.
 
 What a reset of one domain alone does is shown below.
 

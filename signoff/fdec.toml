@@ -26,6 +26,22 @@ stage  = "layout"
 reason = "scan chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sym_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the two-stage clk_sym synchronizer of the reset unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_dec_n", "rst_pkt_n"]
+modes  = ["func"]
+reason = "synchronized on both edges: each raw reset enters only the data input of a two-stage synchronizer on its own domain's clock"
+
+# ----------------------------------------------------------------------------
 # Modes and layout (flow)
 # ----------------------------------------------------------------------------
 

@@ -45,6 +45,7 @@ module fdec_tb;
   localparam int RECOVERY_DELAY       = 2 * BLOCK_CYCLES;
   localparam int RECOVERY_CYCLES      = 6 * BLOCK_CYCLES;
   localparam int SYM_RESET_SETTLE     = 16;
+  localparam int SYM_RESET_STOP       = 3;
 
   // Checks
   localparam int  PKT_RESET_SETTLE_EDGES = 3;
@@ -202,6 +203,7 @@ module fdec_tb;
   bit           reset_since_edge  = 1'b0;
   bit           output_reset_seen = 1'b0;
   int           pkt_reset_edges   = 0;
+  bit           quiet_until_word  = 1'b1;
 
   // Open packet
   bit           in_packet        = 1'b0;
@@ -298,6 +300,8 @@ module fdec_tb;
     end else begin
       sym_reset_cycles = 0;
     end
+    if (sym_reset_cycles > SYM_RESET_SETTLE)
+      quiet_until_word = 1'b1;
     if (checking && sym_reset_cycles > SYM_RESET_SETTLE) begin
       if (pkt_valid !== 1'b0)
         fail("pkt_valid not low in the clk_sym reset");
@@ -316,13 +320,17 @@ module fdec_tb;
         fail("clk_pkt_out rises away from a clk_sym rising edge");
       if (pkt_period_known && rst_sym_n && sym_edge - pkt_rise_edge != 4)
         fail($sformatf("clk_pkt_out period of %0d clk_sym cycles", sym_edge - pkt_rise_edge));
+      // The run synchronizer and the last period of the divider
+      if (sym_reset_cycles > SYM_RESET_STOP)
+        fail($sformatf("clk_pkt_out rises %0d clk_sym cycles into the clk_sym reset", sym_reset_cycles));
     end
     pkt_rise_edge    = sym_edge;
     pkt_period_known = rst_sym_n;
   end
 
   always @(negedge clk_pkt_out) begin
-    if (checking && rst_sym_n && sym_edge - pkt_rise_edge != 2)
+    // Whole high phases, in the clk_sym reset too
+    if (checking && pkt_rise_edge >= 0 && sym_edge - pkt_rise_edge != 2)
       fail($sformatf("clk_pkt_out high for %0d clk_sym cycles", sym_edge - pkt_rise_edge));
     packet_open = in_packet;
   end
@@ -368,6 +376,16 @@ module fdec_tb;
       fail("pkt_valid unknown");
     if (pkt_reset_edges > PKT_RESET_SETTLE_EDGES && seen_valid === 1'b1)
       fail("pkt_valid high while the clk_pkt domain is in reset");
+
+    // Every output 0 from a reset until the first word
+    if (pkt_reset_edges > PKT_RESET_SETTLE_EDGES)
+      quiet_until_word = 1'b1;
+    if (seen_valid === 1'b1 && !reset_now)
+      quiet_until_word = 1'b0;
+    else if (quiet_until_word && (!reset_now || pkt_reset_edges > PKT_RESET_SETTLE_EDGES)
+             && {seen_error, seen_eop, seen_sop, seen_type, seen_empty, seen_data} !== '0)
+      fail($sformatf("pkt_ outputs not 0 between a reset and the first word: data %h empty %0d type %0d sop %0b eop %0b error %0b",
+                     seen_data, seen_empty, seen_type, seen_sop, seen_eop, seen_error));
 
     // Words held while stalled
     if (last_valid && !last_ready && !skip_hold) begin
