@@ -26,6 +26,7 @@ first_placement           lane    b9cdb51     detailed placement  +0.894     0.0
 first_placement           top     b9cdb51     detailed placement  +0.828     0.000                                 see record
 lane_route                lane    62d651e     sign-off (OPEN)     +0.925     0.000     +0.103    0    0            313,410
 top_clock_tree            top     62d651e     global route        +0.855     0.000     +0.101    826               424,426
+top_route                 top     fe62bd0     sign-off (stopped)  +1.721     0.000     +0.140    0    0
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -38,3 +39,6 @@ The records are:
   sign-off (excerpt in ``lane_signoff.txt``, picture in ``lane_routed.png``).
 * ``top_clock_tree.rst``: the top's clock trees and the global route that
   overflowed at the inner corner.
+* ``top_route.rst``: the floorplan change that let the top route, and its
+  routed timing (sign-off excerpt in ``top_signoff.txt``, flat timing and
+  crossing tables in ``flat_timing.txt``).

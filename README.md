@@ -8,13 +8,14 @@ valid/ready bus at 4.0 Gbit/s. Registers are reached in-band. The block is
 one top level, `fdec`, with four instances of the hardened lane partition
 `fdec_lane` and 20 two-port SRAMs.
 
-![Placed top level: the L outline with the top band, lanes 2, 0 and 1 in a row and lane 3 under lane 2](doc/img/fdec_placed.png)
+![Routed top level: the L outline with the top band, lanes 2, 0 and 1 in a row and lane 3 under lane 2](doc/img/fdec_routed.png)
 
-The design is **not signed off**. The lane partition is routed to GDS, and
-its whole sign-off run ends OPEN with 28 checks passing and only the bench's
-mutant score open. The top level has its clock trees, but its global route
-still overflows at the inner corner of the L, so it has no GDS and no sign-off
-run yet.
+The design is **not signed off**. Both levels are routed to GDS. The lane's
+whole sign-off run ends OPEN with 28 checks passing and only the bench's
+mutant score open. The top's first whole run was stopped in its DRC decks,
+and had failed shift-mode hold and one port buffer by then. Flat timing of
+the routed hierarchy and the crossing report fail at the slow corner. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -24,11 +25,12 @@ on placed databases with ideal clocks.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput | at least 3,950 Mbit/s | 3,999 Mbit/s | bench workload, RESULTCOMMIT |
-| Latency, sample to output word | at most 1,200 clk_sym cycles | 1,087 | bench workload, RESULTCOMMIT |
-| Bench runs | 11 of 11 pass | 11 of 11 | `signoff --only bench`, RESULTCOMMIT |
-| Mutants caught, all and control | 85%, 70% | MUTANTS | `signoff --only mutants`, RESULTCOMMIT |
-| Line and branch coverage | 90% each | COVERAGE | `signoff --only coverage`, RESULTCOMMIT |
+| Payload throughput | at least 3,950 Mbit/s | 3,999 Mbit/s | bench workload, 8bb413a |
+| Latency, sample to output word | at most 1,200 clk_sym cycles | 1,087 | bench workload, 8bb413a |
+| Bench runs | 11 of 11 pass | 11 of 11 | `signoff --only bench`, 8bb413a |
+| Mutants caught, all and control, top | 85%, 70% | 86.7%, 75% | `signoff --only mutants`, 2d317fd |
+| Mutants caught, all and control, lane | 85%, 70% | 83.3% (open), 75% | `signoff --only mutants`, 8bb413a |
+| Line and branch coverage | 90% each | top 100%, 99.7%; lane passes | `signoff --only coverage` on 7c7a7e2 RTL; lane run, 62d651e |
 | Cells, lane (logic) | about 17,000 | 16,805 at 32 patterns | runs/first_count, 7c7a7e2 |
 | Cells, top (logic) | about 13,000 (plan) | 17,798 | runs/first_count, 7c7a7e2 |
 | Placed WNS clk_sym, lane and top | within 5% (-0.375 ns) | +0.894, +0.828 ns | runs/first_placement, b9cdb51 |
@@ -41,27 +43,29 @@ on placed databases with ideal clocks.
 | Lane clock spread, slow | part of 0.6 ns skew | 0.090, 0.102 ns | runs/lane_route, 62d651e |
 | Lane DRC, LVS, antennas, routing | clean | clean (kit's extra and density rules not run) | runs/lane_route, 62d651e |
 | Lane static IR drop | 2.0% | 0.12% | runs/lane_route, 62d651e |
-| Top insertion from clk_sym pin, slow | at most 5.1 ns | about 3.9 ns, wires estimated | runs/top_clock_tree, 62d651e |
-| Top setup, hold, skew, IR, DRC, LVS | as the lane | open | top not routed |
+| Top setup and hold, func, routed | no negative slack | setup +1.721 ns, hold +0.140 ns | runs/top_route, fe62bd0 |
+| Top hold, shift | no negative slack | -0.417 ns (inputs), -1.749 ns (clk_pkt_out) | runs/top_signoff.txt, fe62bd0 |
+| Insertion, clk_sym pin to every register, slow | at most 5.1 ns | 4.308 ns | runs/flat_timing.txt, fe62bd0 |
+| Skew on crossings, flat, slow and fast | at most 0.6 ns | 0.897 ns slow (16 misses), met fast | runs/flat_timing.txt, fe62bd0 |
+| Flat timing of both levels, slow | no negative slack | setup -1.345 ns, hold -3.184 ns | runs/flat_timing.txt, fe62bd0 |
+| Top routing, LVS, antennas, IR drop | clean, 1.0% | clean | runs/top_signoff.txt, fe62bd0 |
+| Top DRC | clean, no waiver | not finished | runs/top_signoff.txt |
 
 ## Status
 
 Closed: specification, reference model, full RTL with all 20 SRAMs, the
-top-level testbench, constraints for both modes at both levels, the flow
-through detailed placement with scan chains stitched at both levels, and the
-lane's clock trees, routing, GDS, hand-off views and whole sign-off run (all
-checks but mutants). The placed lane netlist is proved equal to the RTL, and
-`signoff run --early` passes at both levels. The project's own checks
-(`make checks`: scan shift through every chain, four-state reset, divider
-restart, flat timing, crossing latencies) run on the routed lane and the
-placed or clock-treed top.
+top-level testbench (12 runs, 100% line coverage), constraints for both modes
+at both levels, the flow through detailed placement with scan chains
+stitched, and clock trees, routing, GDS and hand-off views at both levels.
+The lane's whole sign-off run passes every check but mutants. The project's
+own checks (`make checks`) pass for the scan shift through every chain, the
+four-state reset and the divider restart.
 
-Open: the bench's mutant score at both levels, the top's routing, GDS and
-views, the top's whole sign-off run, and the flat timing and crossing report
-on a routed top (on the top with estimated clock-tree wires, six crossings
-exceeded 0.6 ns at the slow corner, up to 0.74 ns; record top_clock_tree and
-`checks/README.rst`). Every miss of a sign-off check is listed in
-`signoff/pending` with its figure.
+Open: the lane's mutant score (25 of 30, 26 needed); shift-mode hold repair
+and the scan_clk port buffer at the top; the top's DRC result; flat timing of
+the routed hierarchy and the crossing skew at the slow corner, which show
+that the top's tree is not yet balanced against the lanes' latency (record
+flat_timing.txt); the RTL freeze and `make signoff`.
 
 ## Layout
 
