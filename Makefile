@@ -18,7 +18,8 @@ ROUTING   := flow/corners.tcl flow/clock_report.tcl tools/route_hooks.tcl
 
 # The routing stages take the layout tool's own commands from here
 ROUTE_HOOKS := tools/route_hooks.tcl
-export ROUTE_HOOKS
+ECO_HOOKS   := tools/eco_hooks.tcl
+export ROUTE_HOOKS ECO_HOOKS
 
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -182,7 +183,8 @@ lane-eco:          build/lane/10_eco.odb
 # for each corner, each written in a session of its own, netlist and the
 # constraints of both modes
 LANE_ROUTED_VIEWS := build/lane/views/fdec_lane.lef build/lane/views/fdec_lane_slow.lib \
-                     build/lane/views/fdec_lane_typ.lib build/lane/views/fdec_lane_fast.lib
+                     build/lane/views/fdec_lane_typ.lib build/lane/views/fdec_lane_fast.lib \
+                     build/lane/views/fdec_lane_latency_slow.txt build/lane/views/fdec_lane_latency_fast.txt
 
 # The top is laid out on the routed lane's views, whose abstract carries the
 # antenna figures of the lane's pins and whose timing views its fixed clock
@@ -196,7 +198,7 @@ build/lane/views/fdec_lane.gds: build/lane/final.def flow/gds_merge.py
 	@$(GDS_MERGE) --def build/lane/final.def --top fdec_lane --out $@ > build/lane/gds_merge.log 2>&1 \
 	    || (tail -20 build/lane/gds_merge.log; exit 1)
 
-$(LANE_ROUTED_VIEWS) build/lane/views/fdec_lane.v &: build/lane/10_eco.odb flow/platform.tcl flow/lane.tcl flow/lane_routing.tcl flow/views.tcl \
+$(LANE_ROUTED_VIEWS) build/lane/views/fdec_lane.v &: build/lane/10_eco.odb flow/platform.tcl flow/lane.tcl flow/lane_routing.tcl flow/views.tcl flow/clock_report.tcl \
         constraints/fdec_lane_func.sdc
 	$(call layout,lane,views,views_slow,CORNER=slow)
 	$(call layout,lane,views,views_typ,CORNER=typ)
@@ -318,10 +320,15 @@ build/top/9_detail_route.stamp: build/top/8_fill.odb $(ROUTING) flow/top.tcl flo
 build/top/9_detail_route.odb: build/top/9_detail_route.stamp
 	$(call layout,top,detail_route,9_detail_route)
 
-build/top/10_eco.stamp: build/top/9_detail_route.odb $(ROUTING) flow/top.tcl flow/top_routing.tcl flow/eco.tcl FORCE
+# The top's ECO balances the lanes' clocks against the band's on routed
+# wires, then repairs func, then hold in shift, each mode in a session of its
+# own
+build/top/10_eco.stamp: build/top/9_detail_route.odb $(ROUTING) $(ECO_HOOKS) flow/top.tcl flow/top_routing.tcl \
+        flow/clock_edits.tcl flow/eco_top.tcl flow/eco_top_shift.tcl FORCE
 	$(stamp)
 build/top/10_eco.odb build/top/final.def build/top/final.v &: build/top/10_eco.stamp
-	$(call layout,top,eco,10_eco)
+	$(call layout,top,eco_top,10_eco_func)
+	$(call layout,top,eco_top_shift,10_eco)
 
 top-cts:          build/top/6_cts.odb
 top-global-route: build/top/7_global_route.odb
@@ -331,7 +338,7 @@ top-eco:          build/top/10_eco.odb
 
 # Hand-off views of the routed top, as for the lane. The GDS takes the
 # lane's GDS for its four instances.
-TOP_ROUTED_VIEWS := build/top/views/fdec.lef build/top/views/fdec_slow.lib \
+TOP_ROUTED_VIEWS := build/top/views/fdec.lef build/top/views/fdec_slow.lib build/top/views/fdec_latency_slow.txt \
                     build/top/views/fdec_typ.lib build/top/views/fdec_fast.lib
 
 top-gds: build/top/views/fdec.gds
@@ -343,7 +350,7 @@ build/top/views/fdec.gds: build/top/final.def build/lane/views/fdec_lane.gds bui
 	    > build/top/gds_merge.log 2>&1 || (tail -20 build/top/gds_merge.log; exit 1)
 
 $(TOP_ROUTED_VIEWS) build/top/views/fdec.v &: build/top/10_eco.odb flow/platform.tcl flow/top.tcl flow/top_routing.tcl \
-        flow/views.tcl constraints/fdec_func.sdc
+        flow/views.tcl flow/clock_report.tcl constraints/fdec_func.sdc
 	$(call layout,top,views,views_slow,CORNER=slow)
 	$(call layout,top,views,views_typ,CORNER=typ)
 	$(call layout,top,views,views_fast,CORNER=fast)

@@ -25,15 +25,31 @@ read_verilog $::env(TOP_NETLIST)
 link_design -hier fdec
 
 # ----------------------------------------------------------------------------
-# Constraints and parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-read_sdc constraints/fdec_$mode.sdc
-
-read_spef $::env(TOP_SPEF)
-foreach lane $lanes {
-    read_spef -path $lane $::env(LANE_SPEF)
+proc read_parasitics {lanes} {
+    read_spef $::env(TOP_SPEF)
+    foreach lane $lanes {
+        read_spef -path $lane $::env(LANE_SPEF)
+    }
 }
+
+set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
+if {$clocks ni {ideal propagated}} {
+    error "flat_load: CLOCKS is $clocks, not ideal or propagated"
+}
+
+# The port budgets count from the mean clock arrival at the registers once
+# the tree is built, so the parasitics come first. The SDC's loads are timed
+# only after the parasitics are read again.
+read_parasitics $lanes
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc constraints/fdec_$mode.sdc
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+read_parasitics $lanes
 report_parasitic_annotation
 
 # The specification's 5% OCV, also in the SDC, is set again here so that the
@@ -42,11 +58,3 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-
-# Ideal clocks time a placed netlist, which has no clock tree yet
-set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
-if {$clocks eq "propagated"} {
-    set_propagated_clock [all_clocks]
-} elseif {$clocks ne "ideal"} {
-    error "flat_load: CLOCKS is $clocks, not ideal or propagated"
-}

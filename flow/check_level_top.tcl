@@ -4,6 +4,21 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Area of the L by the shoelace formula over its corners
+set twice 0.0
+set corners [llength $die_area]
+for {set index 0} {$index < $corners} {incr index 2} {
+    lassign [lrange $die_area $index [expr {$index + 1}]] x0 y0
+    lassign [lrange [concat $die_area $die_area] [expr {$index + 2}] [expr {$index + 3}]] x1 y1
+    set twice [expr {$twice + $x0 * $y1 - $x1 * $y0}]
+}
+puts [format "outline L area %.3f mm2, bounding box %.2f x %.2f um, notch %.2f x %.2f um" \
+    [expr {abs($twice) / 2.0e6}] $die_ux $die_uy [expr {$die_ux - $notch_x}] $notch_y]
+
+# ----------------------------------------------------------------------------
 # Lanes and channels
 # ----------------------------------------------------------------------------
 

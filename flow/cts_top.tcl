@@ -53,6 +53,15 @@ foreach name $divider_cells {
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name divider_data -net_name divider_data
 }
 
+# Port buffering passed over scan_clk, which func holds by case analysis.
+# It takes a buffer beside its pin ahead of the scan clock muxes.
+set scan_clk_net [get_nets -of_objects [get_ports scan_clk]]
+set scan_clk_pin [[$block findBTerm scan_clk] getBBox]
+insert_buffer -buffer_cell sg13g2_buf_4 -net $scan_clk_net -buffer_name scan_clk_port -net_name scan_clk_port \
+    -location [list [ord::dbu_to_microns [$scan_clk_pin xCenter]] [ord::dbu_to_microns [$scan_clk_pin yCenter]]]
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Branches of the root
 # ----------------------------------------------------------------------------

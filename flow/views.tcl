@@ -60,6 +60,24 @@ read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Clock latency
+# ----------------------------------------------------------------------------
+
+# Mean late latency from each clock pin to the level's registers and SRAMs,
+# which the level above balances its own registers against
+source flow/clock_report.tcl
+set scene [[lindex [sta::scenes] 0] name]
+set file [open $views/${design}_latency_$corner.txt w]
+puts $file "# Written by flow/views.tcl: mean late clock latency (ns) at the $corner corner"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[llength [clock_latencies $name $scene]]} {
+        puts $file [format "%-12s %.4f" $name [mean_clock_latency $name $scene]]
+    }
+}
+close $file
 if {$corner ne "slow"} { exit }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,153 @@
+# ----------------------------------------------------------------------------
+# eco_top.tcl
+# Clock balance and timing repair on the routed top
+# ----------------------------------------------------------------------------
+
+source flow/corners.tcl
+source flow/top.tcl
+source flow/top_routing.tcl
+source flow/clock_report.tcl
+source $::env(ECO_HOOKS)
+source flow/clock_edits.tcl
+
+read_db $build/9_detail_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_bottom-$route_top -clock $trunk_bottom-$trunk_top
+
+extract_for_timing $rc_rules
+clock_report "routed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Latency of each group of sinks
+# ----------------------------------------------------------------------------
+
+proc late_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin] }
+    if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+        error "eco_top: no $clock arrival at $pin"
+    }
+    return $late
+}
+
+proc mean_late_arrival {pins clock} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [late_arrival $pin $clock]}] }
+    expr {$total / [llength $pins]}
+}
+
+# The lanes' own latency, written with their timing views
+set lane_latency {}
+foreach view [split $::env(BLOCK_VIEWS)] {
+    if {![string match *_slow.lib $view]} continue
+    set file [open [regsub {_slow\.lib$} $view {_latency_slow.txt}]]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(clk_\w+)\s+([0-9.]+)} $line -> clock latency]} { dict set lane_latency $clock $latency }
+    }
+    close $file
+}
+foreach clock {clk_sym clk_dec} {
+    if {![dict exists $lane_latency $clock]} { error "eco_top: the lane's $clock latency was not found" }
+}
+
+# Register clock pins of one clock in the top itself, dividers aside
+proc top_sinks {clock} {
+    set found {}
+    foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_full_name $cell] in $::divider_cells} continue
+        if {[[[$::block findInst [get_full_name $cell]] getMaster] isBlock] &&
+            [get_property $cell ref_name] ne $::sram} continue
+        lappend found [get_full_name $pin]
+    }
+    return $found
+}
+
+# Groups that can be delayed: each lane clock pin, and the top's own clk_sym
+# and clk_dec registers. Each has its pins and its mean late latency at the
+# registers behind them.
+proc sink_groups {} {
+    set groups {}
+    foreach lane $::lanes {
+        foreach clock {clk_sym clk_dec} {
+            set pin $lane/$clock
+            dict set groups $pin [list $clock [list $pin] \
+                [expr {[late_arrival $pin $clock] + [dict get $::lane_latency $clock]}]]
+        }
+    }
+    foreach clock {clk_sym clk_dec} {
+        set pins [top_sinks $clock]
+        dict set groups top_$clock [list $clock $pins [mean_late_arrival $pins $clock]]
+    }
+    return $groups
+}
+
+proc report_groups {title reference groups} {
+    puts "clock balance $title: clk_pkt registers at [format %.3f $reference] ns"
+    dict for {name group} $groups {
+        lassign $group clock pins latency
+        puts [format "clock_group %-16s %-8s %5d %7.3f %+7.3f" $name $clock [llength $pins] $latency \
+            [expr {$latency - $reference}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balanced the band's clk_pkt registers against the lanes'
+# pins plus their own latency on estimated wires. Routed, the band's leaf
+# nets came out slower than the trunks to the lanes, and the lanes' registers
+# ran about 0.35 ns early, which the crossings between the lanes and the
+# band cannot take beside the OCV derate. Each early group gets a chain of
+# buffers in front of its pins, one for each 0.13 ns that it lies early.
+set lanes      {u_lane0 u_lane1 u_lane2 u_lane3}
+set chain_step 0.13
+
+set reference [mean_clock_latency clk_pkt slow]
+set groups [sink_groups]
+report_groups "routed" $reference $groups
+
+begin_edits
+set edits 0
+dict for {name group} $groups {
+    lassign $group clock pins latency
+    set count [expr {int(round(($reference - $latency) / $chain_step))}]
+    if {$count < 1} continue
+    set by_net {}
+    foreach pin $pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    dict for {net loads} $by_net {
+        delay_pins $loads $count [string map {/ _ . _} $name]
+    }
+    puts "clock balance: $name takes $count buffers on [dict size $by_net] nets"
+    incr edits
+}
+if {$edits} {
+    puts "edits routed: [route_edits $route_bottom $route_top $rc_rules]"
+}
+
+set reference [mean_clock_latency clk_pkt slow]
+report_groups "after the chains" $reference [sink_groups]
+clock_report "after the chains"
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+repair_routed $hold_margin $route_bottom $route_top $rc_rules
+
+extract_for_timing $rc_rules
+clock_report "after the repair"
+report_groups "after the repair" [mean_clock_latency clk_pkt slow] [sink_groups]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $build/10_eco_func.odb
