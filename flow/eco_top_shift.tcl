@@ -133,10 +133,11 @@ proc forwarded_hold {corner} {
     get_property [lindex $path 0] slack
 }
 
-# A buffer of the chain takes about 0.12 ns at the slow corner and 0.05 ns
-# at the fast one. The chain grows until both corners are met, measured on
-# its routed wires each time.
-set chain_steps {slow 0.12 fast 0.05}
+# A pair of the chain takes about 0.15 ns at the slow corner and 0.06 ns at
+# the fast one. The chain grows until both corners are met, measured on its
+# routed wires each time.
+set pair_cell   sg13g2_inv_1
+set chain_steps {slow 0.15 fast 0.06}
 set forwarded_driver u_clocks.u_pkt_out_buf.u_cell
 
 for {set round 1} {$round <= 4} {incr round} {
@@ -150,8 +151,8 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$count <= 0} break
     set loads [get_pins -of_objects [get_nets -of_objects [get_pins $forwarded_driver/X]] -filter "direction == input"]
     begin_edits
-    delay_pins [lmap pin $loads { get_full_name $pin }] $count clk_pkt_out
-    puts "forwarded clock, round $round: $count buffers"
+    delay_pins_inverted [lmap pin $loads { get_full_name $pin }] $count clk_pkt_out
+    puts "forwarded clock, round $round: $count inverter pairs"
     puts "edits routed: [route_edits $route_bottom $route_top $rc_rules]"
 }
 
