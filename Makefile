@@ -39,7 +39,7 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
         top-synth top-floorplan top-scan top-pdn top-global-place top-place \
         top-check top-timing top-picture top-early \
         top-cts top-global-route top-fill top-detail-route top-eco top-gds top-views \
-        top-routed top-routed-timing top-routed-picture top-signoff
+        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff
 
 all: lane top
 
@@ -392,7 +392,7 @@ ci-flow:
 	$(MAKE) top-early
 
 # The test command: the model's own check and the cases generated from it,
-# the bench and its mutants at both levels, then the flow above
+# the bench, its coverage and its mutants at both levels, then the flow above
 ci: tools-check
 	python3 model/check_model.py
 	python3 model/gen_cases.py
@@ -402,10 +402,41 @@ ci: tools-check
 
 ci-function-top:
 	@mkdir -p build/ci
-	@$(SIGNOFF) signoff/fdec.toml --only lock,design,bench,mutants --out build/ci/fdec \
+	@$(SIGNOFF) signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/fdec \
 	    > build/ci/fdec.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec.log; exit $$status
 
 ci-function-lane:
 	@mkdir -p build/ci
-	@$(SIGNOFF) signoff/fdec_lane.toml --only lock,design,bench,mutants --out build/ci/fdec_lane \
+	@$(SIGNOFF) signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/fdec_lane \
 	    > build/ci/fdec_lane.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec_lane.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# The L outline, each region's utilization at the start of placement and the
+# channels, from the target checks of both placed levels
+floorplan-report: lane-check top-check
+	@{ echo "Floorplan of fdec: outline, utilization at placement (target 52%) and channels"; \
+	   echo; grep -h "^outline" build/top/check_targets.log; echo; \
+	   printf "%-10s %12s %12s %8s\n" region area_um2 used_um2 percent; \
+	   for lane in u_lane0 u_lane1 u_lane2 u_lane3; do \
+	       grep "^lane " build/lane/check_targets.log | sed "s/^lane   /$$lane/"; done; \
+	   grep "^band " build/top/check_targets.log; echo; \
+	   grep -h "^channel" build/top/check_targets.log; } > build/floorplan.txt
+	@test $$(grep -c "^u_lane\|^band\|^channel\|^outline" build/floorplan.txt) -eq 10 \
+	    || { echo "floorplan report incomplete"; cat build/floorplan.txt; exit 1; }
+	@cat build/floorplan.txt
+
+# Every level from its sources to GDS and views, the sign-off command on
+# both, then the project's own checks. Each part runs even if an earlier one
+# failed, and the target fails if any did.
+signoff:
+	@status=0; \
+	for target in lane-routed top-routed floorplan-report lane-signoff top-signoff checks; do \
+	    echo "== make $$target"; \
+	    $(MAKE) --no-print-directory $$target || { echo "make $$target FAILED"; status=1; }; \
+	done; \
+	echo "== summary"; \
+	grep -h "^SIGNOFF" build/lane/signoff.log build/top/signoff.log || status=1; \
+	exit $$status
