@@ -69,11 +69,13 @@ module divider_tb;
   // Clock edges
   // ==========================================================================
 
-  // clk_sym and clk_dec as they reach lane 0, and clk_pkt as it leaves the
-  // top on its forwarded copy
-  wire sym_clock = dut.u_lane0.clk_sym;
-  wire dec_clock = dut.u_lane0.clk_dec;
-  wire pkt_clock = clk_pkt_out;
+  // Each clock at the clock pin of a register that it drives, where the
+  // trees are balanced: clk_sym and clk_dec in lane 0, clk_pkt in the band.
+  // The forwarded copy on clk_pkt_out leaves later by the shift-mode delay
+  // of its branch, so only its phases are judged.
+  wire sym_clock = dut.u_lane0.\u_slicer.sample_a_q[0]$_DFF_PN0_ .CLK;
+  wire dec_clock = dut.u_lane0.\u_lane_out.out_data[29]$_DFFE_PN0P_ .CLK;
+  wire pkt_clock = dut.\u_output.pkt_valid$_DFFE_PP0P_ .CLK;
 
   int  sym_rises;
   real sym_rise_time;
@@ -161,14 +163,17 @@ module divider_tb;
 
   divided_clock dec;
   divided_clock pkt;
+  divided_clock forwarded;
 
   initial begin
     dec = new("clk_dec", PERIOD);
     pkt = new("clk_pkt", 2 * PERIOD);
+    forwarded = new("clk_pkt_out", 2 * PERIOD);
   end
 
   always @(dec_clock) dec.take(dec_clock);
   always @(pkt_clock) pkt.take(pkt_clock);
+  always @(clk_pkt_out) forwarded.take(clk_pkt_out);
 
   // ==========================================================================
   // Cases
@@ -194,13 +199,18 @@ module divider_tb;
     if (dec.shortest_low < PERIOD - TOLERANCE || pkt.shortest_low < 2 * PERIOD - TOLERANCE) begin
       faults = {faults, " low phase cut"};
     end
+    if (!forwarded.restarted || forwarded.shortest_high < 2 * PERIOD - TOLERANCE ||
+        forwarded.longest_high > 2 * PERIOD + TOLERANCE || forwarded.shortest_low < 2 * PERIOD - TOLERANCE) begin
+      faults = {faults, " clk_pkt_out phase cut, stretched or not restarted"};
+    end
     foreach (pkt.rise_edges[edge_number]) begin
       if (!dec.rise_edges.exists(edge_number)) begin
         faults = {faults, " clk_pkt rose without clk_dec"};
         break;
       end
     end
-    if (dec_clock !== 1'b1 && dec_clock !== 1'b0 || pkt_clock !== 1'b1 && pkt_clock !== 1'b0) begin
+    if (dec_clock !== 1'b1 && dec_clock !== 1'b0 || pkt_clock !== 1'b1 && pkt_clock !== 1'b0 ||
+        clk_pkt_out !== 1'b1 && clk_pkt_out !== 1'b0) begin
       faults = {faults, " clock unknown"};
     end
     $display("%5s  %8s  %6d  %7.1f  %7.3f  %7.3f  %6s  %6.2f  %6.2f  %6.2f  %6.2f  %s",
@@ -225,6 +235,7 @@ module divider_tb;
     #1;
     dec.clear();
     pkt.clear();
+    forwarded.clear();
     repeat (START_CYCLES) @(posedge clk_sym);
     #(PERIOD / 3);
     rst_sym_n = 1'b1;
@@ -241,6 +252,7 @@ module divider_tb;
           #((position == 0) ? 1.0 : PERIOD / 2 + 1.0);
           dec.clear();
           pkt.clear();
+          forwarded.clear();
           rst_sym_n = 1'b0;
           #(LENGTHS[length_index] * PERIOD);
           rst_sym_n = 1'b1;

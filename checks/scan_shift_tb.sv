@@ -211,10 +211,17 @@ module scan_top_tb;
   end
 
   // The lane resets leave the top behind the retiming registers, which shift
-  // zeros as part of chain 16. Their gates must hold every lane reset high.
+  // zeros as part of chain 16. Their gates must hold every lane reset high
+  // from the first shift edge on. The netlist settles from its unknown start
+  // before that edge, through the delays of the reset nets.
   initial begin
     reset_pulses = 0;
-    #1;
+    @(posedge scan_clk);
+    if ((dut.u_lane0.sym_rst_n & dut.u_lane0.dec_rst_n & dut.u_lane1.sym_rst_n & dut.u_lane1.dec_rst_n &
+         dut.u_lane2.sym_rst_n & dut.u_lane2.dec_rst_n & dut.u_lane3.sym_rst_n & dut.u_lane3.dec_rst_n) !== 1'b1) begin
+      reset_pulses++;
+      $error("a lane reset was not at its inactive level at the first shift edge");
+    end
     forever begin
       @(dut.u_lane0.sym_rst_n or dut.u_lane0.dec_rst_n or dut.u_lane1.sym_rst_n or dut.u_lane1.dec_rst_n or
         dut.u_lane2.sym_rst_n or dut.u_lane2.dec_rst_n or dut.u_lane3.sym_rst_n or dut.u_lane3.dec_rst_n);
