@@ -5,7 +5,8 @@
 
 # A chain of count buffers between the pins and their net, at the first
 # pin. Each new buffer is kept from later repair.
-proc delay_pins {pins count name} {
+proc delay_pins {pins count name {cell ""}} {
+    if {$cell eq ""} { set cell $::match_cell }
     set pin [lindex $pins 0]
     set inst [$::block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
     set term [$inst findITerm [lindex [split $pin /] end]]
@@ -13,7 +14,7 @@ proc delay_pins {pins count name} {
     if {!$found} { lassign [$inst getLocation] x y }
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -buffer_cell $::match_cell -load_pins $pins \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
             -buffer_name ${name}_balance -net_name ${name}_balance -location $location]
         set_dont_touch $buffer
     }

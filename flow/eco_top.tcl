@@ -135,6 +135,35 @@ if {$edits} {
 
 set reference [mean_clock_latency clk_pkt slow]
 report_groups "after the chains" $reference [sink_groups]
+
+# A second round evens out the top's own leaves. Each leaf net whose
+# registers lie more than 0.08 ns before the band's mean takes one small
+# buffer. The early leaves were the five registers behind the control
+# registers' clock gate, 0.12 ns ahead of the band, which set the clk_pkt
+# skew across the regions, and some of the top's clk_sym registers.
+set fine_cell sg13g2_buf_1
+begin_edits
+set edits 0
+set leaves {}
+foreach clock {clk_sym clk_dec clk_pkt} {
+    foreach pin [top_sinks $clock] {
+        dict lappend leaves [list [get_full_name [get_nets -of_objects [get_pins $pin]]] $clock] $pin
+    }
+}
+dict for {leaf loads} $leaves {
+    lassign $leaf net clock
+    set mean [mean_late_arrival $loads $clock]
+    if {$reference - $mean <= 0.08} continue
+    delay_pins $loads 1 band_leaf_fine $fine_cell
+    puts "clock balance, fine: leaf $net with [llength $loads] sinks at [format %.3f $mean] ns takes one buffer"
+    incr edits
+}
+if {$edits} {
+    puts "edits routed: [route_edits $route_bottom $route_top $rc_rules]"
+}
+
+set reference [mean_clock_latency clk_pkt slow]
+report_groups "after the fine round" $reference [sink_groups]
 clock_report "after the chains"
 
 # ----------------------------------------------------------------------------
