@@ -54,25 +54,27 @@ class Case:
 
     # Stream building
 
-    def traffic(self, end, largest=64, types=MIXED_TYPES, padded=True):
+    def traffic(self, end, largest=64, types=MIXED_TYPES, padded=True, rng=None):
+        rng = rng or self.rng
         stream = self.stream
         gap = end - stream.position
         check(gap != 1, "%s: one word left for traffic" % self.name)
         while gap > 0:
-            if gap <= largest and (gap < 4 or self.rng.random() < 0.2):
+            if gap <= largest and (gap < 4 or rng.random() < 0.2):
                 count = gap
             else:
-                count = self.rng.randint(2, min(largest, gap - 2))
-            self.packet(count, self.rng.choice(types), padded)
+                count = rng.randint(2, min(largest, gap - 2))
+            self.packet(count, rng.choice(types), padded, rng)
             gap -= count
 
-    def packet(self, count, ptype, padded=True):
+    def packet(self, count, ptype, padded=True, rng=None):
+        rng = rng or self.rng
         length = 16 * count - 20
         if padded:
-            length -= self.rng.randint(0, 15)
+            length -= rng.randint(0, 15)
         length = max(0, length)
-        destination = self.rng.choice(DESTINATIONS)
-        return self.stream.data(ptype, destination, self.rng.randbytes(length))
+        destination = rng.choice(DESTINATIONS)
+        return self.stream.data(ptype, destination, rng.randbytes(length))
 
     def read(self, address):
         self.tag += 1
@@ -200,13 +202,19 @@ def build_chase():
     stream = case.stream
     stream.fill_to_frame(1)
     case.traffic(10 * STREAM_WORDS, largest=96)
-    frames = stream.frames(13)
+
+    # The tie blocks and their traffic draw from a generator of their own, so
+    # that the noise of blocks 2 to 8 does not depend on them
+    tie_rng = random.Random(12)
+    case.traffic((TIE_BLOCKS[-1] + 1) * STREAM_WORDS, largest=96, rng=tie_rng)
+    frames = stream.frames(TIE_BLOCKS[-1] + 2)
 
     noise = {}
     symbols = [model.encode_frame(words) for words in frames]
     for block in range(2, 9):
         for lane, deltas in model.noisy_block(symbols[block], case.rng, 2, 5, 3).items():
             noise[(block, lane)] = deltas
+    noise.update(tie_noise(symbols, tie_rng))
     case.run(frames, noise=noise)
     expect_sent(case)
 
@@ -215,6 +223,198 @@ def build_chase():
     plain = Decoder(patterns=1).run(case.line.rx)
     check(output_words(plain.data) != output_words(case.decoder.data), "chase: extended Hamming alone does not fail")
     return case
+
+
+# Tie codewords. Five positions sit half way to a neighbouring level and slice
+# to an LLR of 0, and one position carries a full level error. With an odd
+# hard parity, pattern 0 flips the error at metric 15, and every other even
+# pattern flips its extra position, a clean one of reliability 15, at the same
+# metric. With an even hard parity, the least reliable position is a second
+# error, pattern 1 wins, and every other odd pattern ties with it. The lower
+# index decides each tie, so a metric that comes out low by any amount, on
+# any pattern of the class, changes the decoded word.
+TIE_BLOCKS   = tuple(range(10, 20))
+TIE_ATTEMPTS = 20
+
+# Class of the tied patterns by level, 0 for even and 1 for odd. A level 1
+# boundary also puts level 0 at LLR 0, with its bit right, so level 0 then
+# ties in the even class beside it.
+TIE_PLANS = ({1: 0, 0: 0}, {1: 1, 0: 0}) * 3 + ({1: 0, 0: 0}, {0: 1})
+
+# The decoder shares one reliability lookup between the n-th even and the
+# n-th odd pattern. The n-th patterns of each class are listed here.
+CLASS_PATTERNS = tuple(tuple(index for index, pattern in enumerate(model.PATTERNS[:model.CHASE_PATTERNS])
+                             if len(pattern) % 2 == odd) for odd in (0, 1))
+LOOKUPS        = len(CLASS_PATTERNS[0])
+TIE_AIMS       = [(lookup, position) for lookup in range(1, LOOKUPS) for position in range(CODE_BITS)]
+
+
+def pattern_results(hard, reliability):
+    # (valid, metric, word, extra position) of every test pattern
+    least = sorted(range(CODE_BITS), key=lambda position: (reliability[position], position))[:5]
+    hard_syndrome = model.syndrome(hard)
+    hard_parity = model.parity(hard)
+    results = []
+    for pattern in model.PATTERNS[:model.CHASE_PATTERNS]:
+        word = hard
+        extra = hard_syndrome
+        for index in pattern:
+            word ^= 1 << least[index]
+            extra ^= least[index]
+        odd = (hard_parity + len(pattern)) & 1
+        if odd:
+            word ^= 1 << extra
+        metric = 0
+        difference = word ^ hard
+        while difference:
+            low = difference & -difference
+            metric += reliability[low.bit_length() - 1]
+            difference ^= low
+        results.append((odd or extra == 0, metric, word, extra))
+    return results
+
+
+def half_level_delta(value, level):
+    # Offset to the decision boundary at which this level slices to a hard 0
+    # of reliability 0 and, on level 0, level 1 keeps its bit
+    if level == 0:
+        return -32 if value & 1 else 32
+    return -32
+
+
+def level_ties(values, deltas, level, odd_class, near):
+    # Lookups and extra positions of the tied patterns, or None where the
+    # codeword misses the plan
+    samples = [model.sample_of(value, deltas.get(position, 0)) for position, value in enumerate(values)]
+    sliced = [model.slice_sample(sample) for sample in samples]
+    hard = sum(int(llrs[level] < 0) << position for position, llrs in enumerate(sliced))
+    reliability = [abs(llrs[level]) for llrs in sliced]
+    truth = model.truth_word(values, level)
+    results = pattern_results(hard, reliability)
+    winner = CLASS_PATTERNS[odd_class][0]
+    if results[winner][1:3] != (15, truth):
+        return None
+    ties = set()
+    for index, (valid, metric, word, extra) in enumerate(results):
+        tied = valid and metric == 15 and word != truth
+        if index != winner and (index in CLASS_PATTERNS[odd_class]) != tied:
+            return None
+        if valid and metric < 15:
+            return None
+        if tied:
+            ties.add((CLASS_PATTERNS[odd_class].index(index), extra))
+    last = CLASS_PATTERNS[1 - odd_class][-1]
+    if near and (results[last][0] or results[last][3] != near):
+        return None
+    return ties
+
+
+def tie_candidate(values, plan, rng, aims):
+    # Deltas of one codeword pair and the ties on each level, or None. An aim
+    # gives the LRP indices and the offset whose XOR places the level's error.
+    base = max(plan)
+    if base == 0:
+        right = [position for position in range(CODE_BITS) if not values[position] & 1]
+        wrong = [position for position in range(CODE_BITS) if values[position] & 1]
+    else:
+        right = [position for position in range(CODE_BITS) if values[position] & 3 == 0]
+        wrong = [position for position in range(CODE_BITS) if values[position] & 3 == 2]
+    if plan[base]:
+        if not wrong:
+            return None
+        first = rng.choice(wrong)
+        rest = [position for position in right if position > first]
+        if len(rest) < 4:
+            return None
+        least = [first] + sorted(rng.sample(rest, 4))
+    else:
+        if len(right) < 5:
+            return None
+        least = sorted(rng.sample(right, 5))
+
+    deltas = {position: half_level_delta(values[position], base) for position in least}
+    for level, (indices, offset) in aims.items():
+        error = offset
+        for index in indices:
+            error ^= least[index]
+        if error in deltas:
+            return None
+        deltas[error] = model.hard_error_delta(values[error], level)
+
+    ties = {}
+    for level, odd_class in plan.items():
+        indices, offset = aims[level]
+        near = offset if len(indices) == 5 else 0
+        ties[level] = level_ties(values, deltas, level, odd_class, near)
+        if ties[level] is None:
+            return None
+    return deltas, ties, aims
+
+
+def tie_aim(plan_class, near_done, taken, missing, rng):
+    # Until all six bits are done, a tie puts the last pattern of the other class
+    # one syndrome bit from valid, at the lowest bit not yet done that the
+    # other level of the slot has not taken. Later ones aim a tied pattern's
+    # extra flip at a lookup and position not yet seen.
+    for bit in range(6):
+        if bit not in near_done and 1 << bit != taken:
+            return (0, 1, 2, 3, 4), 1 << bit
+    lookup, position = rng.choice(missing)
+    members = set(model.PATTERNS[CLASS_PATTERNS[plan_class][lookup]])
+    if plan_class:
+        members ^= {0}
+    return tuple(sorted(members)), position
+
+
+def tie_noise(symbols, rng):
+    # Each slot keeps the draw whose ties reach the most lookups and
+    # positions not yet seen on its lane, over both levels. Every lookup but
+    # the winners' must see every position on every lane and level.
+    noise = {}
+    for lane in range(LANES):
+        seen = {0: set(), 1: set()}
+        near = {(level, odd_class): set() for level in range(2) for odd_class in range(2)}
+        plans = 0
+        for block in TIE_BLOCKS:
+            deltas = {}
+            for slot in range(CODEWORDS):
+                plan = TIE_PLANS[plans % len(TIE_PLANS)]
+                plans += 1
+                missing = {level: [aim for aim in TIE_AIMS if aim not in seen[level]] or TIE_AIMS for level in plan}
+                best = None
+                gain = -1
+                for _ in range(TIE_ATTEMPTS):
+                    aims = {}
+                    taken = 0
+                    for level in sorted(plan, reverse=True):
+                        aims[level] = tie_aim(plan[level], near[(level, plan[level])], taken, missing[level], rng)
+                        if len(aims[level][0]) == 5:
+                            taken = aims[level][1]
+                    found = tie_candidate(symbols[block][lane][slot], plan, rng, aims)
+                    if found is None:
+                        continue
+                    new = sum(len(found[1][level] - seen[level]) for level in plan)
+                    if new > gain:
+                        best = found
+                        gain = new
+                check(best is not None, "chase: no tie codeword for lane %d slot %d of block %d" % (lane, slot, block))
+
+                values = symbols[block][lane][slot]
+                samples = [model.sample_of(value, best[0].get(position, 0)) for position, value in enumerate(values)]
+                check(model.decode_codeword_pair(samples)[0] == values, "chase: tie codeword not decoded")
+                for level, odd_class in plan.items():
+                    seen[level] |= best[1][level]
+                    indices, offset = best[2][level]
+                    if len(indices) == 5:
+                        near[(level, odd_class)].add(offset.bit_length() - 1)
+                for position, delta in best[0].items():
+                    deltas[(slot, position)] = delta
+            noise[(block, lane)] = deltas
+        for level in range(2):
+            check(len(seen[level]) == (LOOKUPS - 1) * CODE_BITS,
+                  "chase: ties on lane %d level %d reach %d of %d lookups and positions" %
+                  (lane, level, len(seen[level]), (LOOKUPS - 1) * CODE_BITS))
+    return noise
 
 
 # ----------------------------------------------------------------------------
