@@ -165,6 +165,10 @@ for {set round 1} {$round <= 4} {incr round} {
 # their hold misses in shift alone.
 repair_routed_hold $hold_margin $route_bottom $route_top $rc_rules
 
+# Cells that the edits and repairs placed took fillers' room and left
+# single empty sites, whose gaps break the kit's N-well and p+ implant
+# spacing (NW.b, pSD.b). Fillers close them again.
+filler_placement $filler_cells
 check_placement -verbose
 global_connect
 check_routes $build/reports/eco_drc.rpt
