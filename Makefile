@@ -222,7 +222,7 @@ lane-routed-picture: build/lane/final.def
 # A whole sign-off run on the routed lane
 lane-signoff: build/lane/final.def build/lane/views/fdec_lane.gds build/lane/synth/synth.v
 	@echo "== lane sign-off"
-	@$(SIGNOFF) signoff/fdec_lane.toml -j $(THREADS) --out build/lane/signoff > build/lane/signoff.log 2>&1; \
+	@$(SIGNOFF) signoff/fdec_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/lane/signoff > build/lane/signoff.log 2>&1; \
 	    status=$$?; tail -4 build/lane/signoff.log; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -373,7 +373,7 @@ top-routed-picture: build/top/final.def $(TOP_BLOCK_VIEWS)
 # A whole sign-off run on the routed top, after the lane's
 top-signoff: build/top/final.def build/top/views/fdec.gds build/top/synth/synth.v $(LANE_ROUTED_VIEWS)
 	@echo "== top sign-off"
-	@$(SIGNOFF) signoff/fdec.toml -j $(THREADS) --out build/top/signoff > build/top/signoff.log 2>&1; \
+	@$(SIGNOFF) signoff/fdec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/top/signoff > build/top/signoff.log 2>&1; \
 	    status=$$?; tail -4 build/top/signoff.log; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -430,7 +430,8 @@ floorplan-report: lane-check top-check
 
 # Every level from its sources to GDS and views, the sign-off command on
 # both, then the project's own checks. Each part runs even if an earlier one
-# failed, and the target fails if any did.
+# failed, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from the run.
 signoff:
 	@status=0; \
 	for target in lane-routed top-routed floorplan-report lane-signoff top-signoff checks; do \
