@@ -272,10 +272,12 @@ receive their edge at the same time, and the registers of the top are balanced
 to that arrival plus the internal latency of the lane.
 
 ``clk_pkt_out`` is driven by its own branch from the ``clk_pkt`` root to its
-pin in the central gap of the north edge, about 2,165 um of trunk. It is
-tapped ahead of the band tree, so that the forwarded edge leaves before the
-output registers switch. This gives the output bus its hold margin at the
-receiver against the minimum output delay of 0 ns.
+pin in the central gap of the north edge, about 2,165 um of trunk. In shift
+the port carries scan_clk as data, with its budget counted from the mean
+clock arrival at the registers, so the branch is delayed until the forwarded
+edge leaves about when the band's registers are clocked (section 6.3). The
+output bus keeps its hold margin at the receiver against the minimum output
+delay of 0 ns, because its data leaves output registers of the band.
 
 6.2 Insertion and Skew Budget
 -----------------------------
@@ -314,10 +316,49 @@ the divider on the ``clk_sym`` branch does not track the divider precisely
 across corners, and each crossing path must exceed the remaining skew and the
 hold uncertainty of 50 ps. Hold buffers are added where it does not.
 
-No clock tree has been built yet, and the figures above are budgets. The
-measured values will come from the crossing latency report, which gives launch
-and capture latency, early and late, for every crossing and region at both
-corners, and from the netlist reset simulation of the dividers.
+6.3 As Built
+------------
+
+The tree builder makes the trees of the top from the root's three branches,
+with the lane clock pins as sinks that carry the lane's own latency. The
+trunks of section 6.1 are its upper levels, held to Metal5 and TopMetal1
+with the non-default rule, and not hand-placed routes. On
+routed wires the band's leaf nets came out slower than the paths to the lane
+pins, so the routed top is balanced again on extracted parasitics. Each lane
+clock pin and the top's own clk_sym and clk_dec registers take a chain of
+buffers of about 0.13 ns each until their mean latency lies within half a
+buffer of the band's clk_pkt registers. Leaf nets of the top more than
+0.08 ns early then take one small buffer.
+
+In shift, scan_clk enters the clk_dec and clk_pkt multiplexers directly,
+while the clk_sym branch keeps its divider delay. The scan inputs of those
+two multiplexers take buffer chains until the three trees arrive together in
+shift as they do in func. The forwarded clock's branch takes inverter pairs,
+which keep its high and low phases even, until its shift hold is met at both
+corners.
+
+The measured values at the slow corner are compared with the budget below.
+They come from the crossing report of ``make checks`` on the routed lane and
+top, which gives launch and capture latency, early and late, for every
+crossing and region at both corners.
+
+=================================================================  ============  ===================
+Item                                                               Budget        Measured
+=================================================================  ============  ===================
+clk_sym pin to the lane clock pins, func                           1.3 ns        about 3.0 ns
+Lane clock pins to the registers and SRAM clock pins of the lane   1.2 ns        about 1.0 ns
+clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    2.5 ns        4.35 ns
+Skew of each clock across the regions (limit 0.6 ns)                             up to 0.594 ns
+Worst crossing, setup or hold skew (limit 0.6 ns)                  0.53 ns       0.594 ns
+=================================================================  ============  ===================
+
+The insertion delay is well above the plan. The root alone takes about
+1.4 ns for the divided clocks (the clk_sym multiplexer, the divider register,
+its buffer and the divided clock's multiplexer), and the distribution to the
+lane pins, the balance chains included, about 1.6 ns more. The skew limit
+is met, but with little margin, because the OCV part grows with the
+unshared insertion. A run with hand-placed trunks to the lane pins was
+slower than the tree builder's tree and was dropped.
 
 7. Static IR Drop
 =================
