@@ -421,10 +421,11 @@ floorplan-report: lane-check top-check
 	   echo; grep -h "^outline" build/top/check_targets.log; echo; \
 	   printf "%-10s %12s %12s %8s\n" region area_um2 used_um2 percent; \
 	   for lane in u_lane0 u_lane1 u_lane2 u_lane3; do \
-	       grep "^lane " build/lane/check_targets.log | sed "s/^lane   /$$lane/"; done; \
-	   grep "^band " build/top/check_targets.log; echo; \
-	   grep -h "^channel" build/top/check_targets.log; } > build/floorplan.txt
-	@test $$(grep -c "^u_lane\|^band\|^channel\|^outline" build/floorplan.txt) -eq 10 \
+	       grep "^lane " build/lane/check_targets.log | awk -v name=$$lane '{printf "%-10s %12s %12s %8s\n", name, $$2, $$3, $$4}'; \
+	   done; \
+	   grep "^band " build/top/check_targets.log | awk '{printf "%-10s %12s %12s %8s\n", $$1, $$2, $$3, $$4}'; echo; \
+	   grep -h "^channel " build/top/check_targets.log; } > build/floorplan.txt
+	@test $$(grep -c "^u_lane\|^band \|^channel \|^outline" build/floorplan.txt) -eq 10 \
 	    || { echo "floorplan report incomplete"; cat build/floorplan.txt; exit 1; }
 	@cat build/floorplan.txt
 
