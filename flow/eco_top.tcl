@@ -113,23 +113,25 @@ set reference [mean_clock_latency clk_pkt slow]
 set groups [sink_groups]
 report_groups "routed" $reference $groups
 
-begin_edits
-set edits 0
+set chains {}
 dict for {name group} $groups {
     lassign $group clock pins latency
     set count [expr {int(round(($reference - $latency) / $chain_step))}]
-    if {$count < 1} continue
-    set by_net {}
-    foreach pin $pins {
-        dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
-    }
-    dict for {net loads} $by_net {
-        delay_pins $loads $count [string map {/ _ . _} $name]
-    }
-    puts "clock balance: $name takes $count buffers on [dict size $by_net] nets"
-    incr edits
+    if {$count >= 1} { dict set chains $name [list $pins $count] }
 }
-if {$edits} {
+if {[dict size $chains]} {
+    begin_edits
+    dict for {name chain} $chains {
+        lassign $chain pins count
+        set by_net {}
+        foreach pin $pins {
+            dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        }
+        dict for {net loads} $by_net {
+            delay_pins $loads $count [string map {/ _ . _} $name]
+        }
+        puts "clock balance: $name takes $count buffers on [dict size $by_net] nets"
+    }
     puts "edits routed: [route_edits $route_bottom $route_top $rc_rules]"
 }
 
@@ -140,25 +142,26 @@ report_groups "after the chains" $reference [sink_groups]
 # registers lie more than 0.08 ns before the band's mean takes one small
 # buffer. The early leaves were the five registers behind the control
 # registers' clock gate, 0.12 ns ahead of the band, which set the clk_pkt
-# skew across the regions, and some of the top's clk_sym registers.
+# skew across the regions.
 set fine_cell sg13g2_buf_1
-begin_edits
-set edits 0
 set leaves {}
 foreach clock {clk_sym clk_dec clk_pkt} {
     foreach pin [top_sinks $clock] {
         dict lappend leaves [list [get_full_name [get_nets -of_objects [get_pins $pin]]] $clock] $pin
     }
 }
+set early {}
 dict for {leaf loads} $leaves {
-    lassign $leaf net clock
-    set mean [mean_late_arrival $loads $clock]
-    if {$reference - $mean <= 0.08} continue
-    delay_pins $loads 1 band_leaf_fine $fine_cell
-    puts "clock balance, fine: leaf $net with [llength $loads] sinks at [format %.3f $mean] ns takes one buffer"
-    incr edits
+    set mean [mean_late_arrival $loads [lindex $leaf 1]]
+    if {$reference - $mean > 0.08} { dict set early [lindex $leaf 0] [list $loads $mean] }
 }
-if {$edits} {
+if {[dict size $early]} {
+    begin_edits
+    dict for {net leaf} $early {
+        lassign $leaf loads mean
+        delay_pins $loads 1 band_leaf_fine $fine_cell
+        puts "clock balance, fine: leaf $net with [llength $loads] sinks at [format %.3f $mean] ns takes one buffer"
+    }
     puts "edits routed: [route_edits $route_bottom $route_top $rc_rules]"
 }
 
