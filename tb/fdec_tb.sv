@@ -37,6 +37,7 @@ module fdec_tb;
 
   // Run timing, in clk_sym cycles
   localparam int INITIAL_RESET_CYCLES = 16;
+  localparam int RESET_PULSE_GAP      = 4;
   localparam int RX_START_EDGE        = 64;
   localparam int DRAIN_CYCLES         = 4096;
   localparam int SETTLE_CYCLES        = 1024;
@@ -1357,7 +1358,17 @@ module fdec_tb;
                   || test_name == "starts");
 
     // Power-on reset of every domain
+    // rst_sym_n is released briefly and asserted again before the divided
+    // clocks restart. Its synchronizer then holds 1, so the second assertion
+    // gives the clk_dec and clk_pkt reset synchronizers a falling edge on
+    // their asynchronous clear. Held low from time zero, that clear has no
+    // edge in simulation, and with their clocks stopped those registers keep
+    // their random start values.
     wait_edge(INITIAL_RESET_CYCLES);
+    drive_reset(RESET_SYM, 1'b1);
+    wait_edge(INITIAL_RESET_CYCLES + RESET_PULSE_GAP);
+    drive_reset(RESET_SYM, 1'b0);
+    wait_edge(2 * INITIAL_RESET_CYCLES + RESET_PULSE_GAP);
     drive_reset(RESET_SYM, 1'b1);
     drive_reset(RESET_DEC, 1'b1);
     drive_reset(RESET_PKT, 1'b1);
