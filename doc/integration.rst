@@ -122,8 +122,10 @@ Packets leave on ``pkt_data`` with ``pkt_valid`` and are held until
 ``clk_pkt_out``, with the delays given in the interface document (Top Level
 Ports) and a minimum output delay of 0 ns. The receiver must capture on the
 rising edge of ``clk_pkt_out`` and not on a clock of its own. The forwarded
-edge leaves the block before the outputs switch, which gives the receiver its
-hold margin.
+edge leaves the block about when the band's registers are clocked, 4.4 to
+4.8 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.8 to
+2.0 ns at the fast corner, and before the outputs switch, which gives the
+receiver its hold margin (0.27 ns at the slow corner on the routed block).
 
 Data packets leave as they were on the line, with ``pkt_type`` on
 each word and ``pkt_empty`` and ``pkt_error`` on the ``pkt_eop`` word.
@@ -192,15 +194,15 @@ on the clock ports of the lane with their rising edges aligned, and
 9. Hand-off Views
 =================
 
-Each level, ``fdec_lane`` and ``fdec``, hands off the views listed below. The
-make targets that build them will be named with the flow, and the views are
-built from a checkout rather than kept in the repository. The Liberty models
+Each level, ``fdec_lane`` and ``fdec``, hands off the views listed below.
+``make lane-views`` and ``make top-views`` build them from a checkout, and
+they are not kept in the repository. The Liberty models
 cover the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
 SRAM model of the PDK for the fast corner is characterized at -55 C. The fast
 views of both levels therefore combine it with cells at -40 C.
 
 ========  ========================================================  ==========================
-View      Content                                                   Planned location
+View      Content                                                   Location
 ========  ========================================================  ==========================
 GDS       Layout of the level, with the lanes included at the top   ``build/<level>/views/``
 LEF       Abstract with the outline, pins and obstructions          ``build/<level>/views/``
@@ -208,6 +210,7 @@ Liberty   Timing model for each corner                              ``build/<lev
 Netlist   Final Verilog netlist                                     ``build/<level>/views/``
 SPEF      Extracted parasitics for maximum and minimum RC           ``build/<level>/views/``
 SDC       Constraints of func and of shift                          ``build/<level>/views/``
+Latency   Mean clock latency to the registers, slow and fast        ``build/<level>/views/``
 ========  ========================================================  ==========================
 
 The chip needs the views of ``fdec``. Those of ``fdec_lane`` are needed as
