@@ -1403,10 +1403,14 @@ module fdec_tb;
       seen_valid && !seen_eop |-> seen_empty == 4'd0 && !seen_error;
   endproperty
 
+  // A reset between the two edges releases the word. The disable condition
+  // alone is evaluated only at the second edge by the simulator, which misses
+  // a clk_sym reset that stops the clock right after a stalled edge.
   property stable_while_stalled;
     @(posedge clk_pkt_out) disable iff (!checking || !rst_pkt_n || !rst_sym_n)
-      seen_valid && !seen_ready |=> seen_valid && $stable(seen_data) && $stable(seen_sop)
-                                    && $stable(seen_eop) && $stable(seen_type);
+      seen_valid && !seen_ready |=> reset_since_edge
+                                    || (seen_valid && $stable(seen_data) && $stable(seen_sop)
+                                        && $stable(seen_eop) && $stable(seen_type));
   endproperty
 
   assert_eop_inside_packet:    assert property (eop_inside_packet);
