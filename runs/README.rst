@@ -12,7 +12,8 @@ inputs. Slack is at the slow corner with scan registers, 5% derates and the
 specification's uncertainty, on ideal clocks and wires estimated from
 placement. Overflow (OF) is the number of global-route edges short of tracks, and DRC
 the router's violations. Area is standard-cell area without SRAMs. Runs from
-lane_route on are on extracted parasitics where they reached sign-off; the
+lane_route on are on extracted parasitics where they reached sign-off, with
+the sign-off's slack over all modes and corners from top_eco on; the
 top's clock tree run is on wires estimated from placement. Runs from
 lane_route on used the flow of commit 62d651e, which was then still in the
 work tree on top of b9cdb51.
@@ -27,6 +28,9 @@ first_placement           top     b9cdb51     detailed placement  +0.828     0.0
 lane_route                lane    62d651e     sign-off (OPEN)     +0.925     0.000     +0.103    0    0            313,410
 top_clock_tree            top     62d651e     global route        +0.855     0.000     +0.101    826               424,426
 top_route                 top     fe62bd0     sign-off (stopped)  +1.721     0.000     +0.140    0    0
+top_eco                   top     9c6c469     sign-off (FAIL)     +1.536     0.000     +0.084    0    0            444,540
+signoff_flow              lane    e7dac61     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+signoff_flow              top     e7dac61     sign-off (FAIL)     +1.536     0.000     +0.084    0    0            444,519
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -40,5 +44,12 @@ The records are:
 * ``top_clock_tree.rst``: the top's clock trees and the global route that
   overflowed at the inner corner.
 * ``top_route.rst``: the floorplan change that let the top route, and its
-  routed timing (sign-off excerpt in ``top_signoff.txt``, flat timing and
-  crossing tables in ``flat_timing.txt``).
+  routed timing (sign-off excerpt in ``top_signoff.txt``). Its flat timing
+  and crossing tables stood in ``flat_timing.txt`` until commit 4f5a94e.
+* ``top_eco.rst``: the routed clock balance, shift-mode hold, the rejected
+  lane trunks and the first complete sign-off of the top (excerpt in
+  ``top_signoff_9c6c469.txt``).
+* ``signoff_flow.rst``: the first ``make signoff`` from a clean checkout,
+  with both levels' sign-off and the project's checks (excerpts in
+  ``lane_signoff_e7dac61.txt`` and ``top_signoff_e7dac61.txt``, flat timing
+  and crossing tables in ``flat_timing.txt``).

@@ -10,62 +10,87 @@ one top level, `fdec`, with four instances of the hardened lane partition
 
 ![Routed top level: the L outline with the top band, lanes 2, 0 and 1 in a row and lane 3 under lane 2](doc/img/fdec_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The lane's
-whole sign-off run ends OPEN with 28 checks passing and only the bench's
-mutant score open. The top's first whole run was stopped in its DRC decks,
-and had failed shift-mode hold and one port buffer by then. Flat timing of
-the routed hierarchy and the crossing report fail at the slow corner. Every
-miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are built from a clean
+checkout to GDS by `make signoff` (commit e7dac61, record
+`runs/signoff_flow.rst`). The lane's whole sign-off run gives **SIGNOFF
+PASS**. The top's run in that make signoff ended SIGNOFF FAIL with 28 checks
+passed: gatesim failed by a fault of the bench, since mended, and its DRC
+decks were stopped after 118 minutes with two tiles unfinished, so the top's
+DRC has no verdict. The project's own checks (scan shift, four-state reset,
+divider restart, flat timing in both modes and corners, crossing skew) pass
+on the routed levels. Every open item stands in `signoff/pending` or under
+Open below.
 
 ## Targets and results
 
 Figures name the run and commit that produced them. Slack is at the slow
-corner with scan registers, 5% derates and the specification's uncertainty,
-on placed databases with ideal clocks.
+corner with scan registers, 5% derates and the specification's uncertainty.
+Rows marked `make signoff` come from its run on a clean clone of e7dac61
+(record runs/signoff_flow.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput | at least 3,950 Mbit/s | 3,999 Mbit/s | bench workload, 8bb413a |
-| Latency, sample to output word | at most 1,200 clk_sym cycles | 1,087 | bench workload, 8bb413a |
-| Bench runs | 11 of 11 pass | 11 of 11 | `signoff --only bench`, 8bb413a |
-| Mutants caught, all and control, top | 85%, 70% | 86.7%, 75% | `signoff --only mutants`, 2d317fd |
-| Mutants caught, all and control, lane | 85%, 70% | 83.3% (open), 75% | `signoff --only mutants`, 8bb413a |
-| Line and branch coverage | 90% each | top 100%, 99.7%; lane passes | `signoff --only coverage` on 7c7a7e2 RTL; lane run, 62d651e |
+| Payload throughput | at least 3,950 Mbit/s | 3,999 Mbit/s | `make signoff`, e7dac61 |
+| Latency, sample to output word | at most 1,200 clk_sym cycles | 1,087 | `make signoff`, e7dac61 |
+| Bench runs, top and lane | 12 of 12 pass | 12 of 12 at both levels | `make signoff`, e7dac61 |
+| Line and branch coverage | 90% each | top 100%, 99.7%; lane 100%, 100% | `make signoff`, e7dac61 |
+| Mutants caught, all and control, top | 85%, 70% | 90% (27 of 30), 75% | `make signoff`, e7dac61 |
+| Mutants caught, all and control, lane | 85%, 70% | 93.3% (28 of 30), 75% | `make signoff`, e7dac61 |
+| Gate-level bench from random starts, lane | every run | 24 of 24 | `make signoff`, e7dac61 |
+| Gate-level bench from random starts, top | every run | 23 of 24 (bench fault, below); 24 of 24 with the mended bench | `make signoff`, e7dac61; `signoff --only gatesim`, ac3f2df |
 | Cells, lane (logic) | about 17,000 | 16,805 at 32 patterns | runs/first_count, 7c7a7e2 |
 | Cells, top (logic) | about 13,000 (plan) | 17,798 | runs/first_count, 7c7a7e2 |
-| Placed WNS clk_sym, lane and top | within 5% (-0.375 ns) | +0.894, +0.828 ns | runs/first_placement, b9cdb51 |
-| Placed WNS clk_dec, lane and top | within 5% (-0.75 ns) | +1.701, +2.628 ns | runs/first_placement, b9cdb51 |
-| Placed WNS clk_pkt, top | within 5% (-1.5 ns) | +5.926 ns | runs/first_placement, b9cdb51 |
-| Start utilization | 52% | lane 47.9%, band 52% | runs/first_placement, b9cdb51 |
-| Channels between partitions | at most 30 um | 24.96 and 26.46 um | runs/first_placement, b9cdb51 |
-| Lane setup and hold, all modes and corners | no negative slack | setup +0.925 ns, hold +0.103 ns | runs/lane_route, 62d651e |
-| Lane insertion, clk_sym and clk_dec, slow | lane budget 1.2 ns | 1.126, 1.050 ns | runs/lane_route, 62d651e |
-| Lane clock spread, slow | part of 0.6 ns skew | 0.090, 0.102 ns | runs/lane_route, 62d651e |
-| Lane DRC, LVS, antennas, routing | clean | clean (kit's extra and density rules not run) | runs/lane_route, 62d651e |
-| Lane static IR drop | 2.0% | 0.12% | runs/lane_route, 62d651e |
-| Top setup and hold, func, routed | no negative slack | setup +1.721 ns, hold +0.140 ns | runs/top_route, fe62bd0 |
-| Top hold, shift | no negative slack | -0.417 ns (inputs), -1.749 ns (clk_pkt_out) | runs/top_signoff.txt, fe62bd0 |
-| Insertion, clk_sym pin to every register, slow | at most 5.1 ns | 4.308 ns | runs/flat_timing.txt, fe62bd0 |
-| Skew on crossings, flat, slow and fast | at most 0.6 ns | 0.897 ns slow (16 misses), met fast | runs/flat_timing.txt, fe62bd0 |
-| Flat timing of both levels, slow | no negative slack | setup -1.345 ns, hold -3.184 ns | runs/flat_timing.txt, fe62bd0 |
-| Top routing, LVS, antennas, IR drop | clean, 1.0% | clean | runs/top_signoff.txt, fe62bd0 |
-| Top DRC | clean, no waiver | not finished | runs/top_signoff.txt |
+| Utilization at placement | 52% at start | lane 51.0%, band 51.6% | `make floorplan-report` in `make signoff`, e7dac61 |
+| Channels between partitions | at most 30 um | 24.96 and 26.46 um | `make floorplan-report` in `make signoff`, e7dac61 |
+| Outline | L of about 3,600 x 2,770 um (plan) | 7.331 mm2 in 3,585.6 x 2,835 um | `make floorplan-report` in `make signoff`, e7dac61 |
+| Lane setup and hold, all modes and corners | no negative slack | setup +0.925 ns, hold +0.103 ns | `make signoff`, e7dac61 |
+| Top setup and hold, all modes and corners | no negative slack | setup +1.536 ns, hold +0.084 ns | `make signoff`, e7dac61 |
+| Flat timing of both levels, func and shift, slow and fast | no negative slack | setup +1.425 ns, hold +0.038 ns worst | `make checks` in `make signoff`, e7dac61 |
+| Insertion, clk_sym pin to every register, slow | at most 5.1 ns (plan 2.5 ns) | 4.347 ns | `make checks` in `make signoff`, e7dac61 |
+| Skew across regions and on every crossing, slow and fast | at most 0.6 ns | 0.594 ns worst (slow) | `make checks` in `make signoff`, e7dac61 |
+| Lane static IR drop | 2.0% | 0.12% | `make signoff`, e7dac61 |
+| Top static IR drop | 1.0% | 0.43% | `make signoff`, e7dac61 |
+| Lane DRC, LVS, antennas, routing | clean | clean; the kit's extra rules and density not run (below) | `make signoff`, e7dac61 |
+| Top DRC, LVS, antennas, routing | clean, no waiver | LVS, antennas, routing clean; DRC not finished (main and well rules and four of six extra-rule tiles clean) | `make signoff`, e7dac61 |
 
 ## Status
 
-Closed: specification, reference model, full RTL with all 20 SRAMs, the
-top-level testbench (12 runs, 100% line coverage), constraints for both modes
-at both levels, the flow through detailed placement with scan chains
-stitched, and clock trees, routing, GDS and hand-off views at both levels.
-The lane's whole sign-off run passes every check but mutants. The project's
-own checks (`make checks`) pass for the scan shift through every chain, the
-four-state reset and the divider restart.
+RTL freeze: the RTL is frozen at commit 7c7a7e2, the last commit that
+changed `rtl/`. Every run of this README's table was made on that RTL. From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
-Open: the lane's mutant score (25 of 30, 26 needed); shift-mode hold repair
-and the scan_clk port buffer at the top; the top's DRC result; flat timing of
-the routed hierarchy and the crossing skew at the slow corner, which show
-that the top's tree is not yet balanced against the lanes' latency (record
-flat_timing.txt); the RTL freeze and `make signoff`.
+Closed: specification, reference model, full RTL with all 20 SRAMs (frozen,
+above), the testbench (12 runs at both levels, coverage and mutants in CI),
+constraints for both modes at both levels, and the flow from synthesis
+through scan, clock trees, routing, the routed ECOs, GDS and hand-off views
+at both levels, rebuilt by `make signoff` from a clean checkout. The lane is
+signed off by its whole run. The top's clocks are balanced against the
+lanes' on routed wires, shift-mode hold is met, and the project's own checks
+all pass.
+
+Open:
+
+- The top's DRC has no verdict. In `make signoff` the two extra-rule tiles
+  over the band had not finished after 118 minutes; the main rules, the well
+  rules and the four other tiles found no marker. The complete run of
+  9c6c469 had found only gaps that the missing fillers left, which the ECO
+  now fills (record top_eco). `signoff/pending` lists it.
+- The lane's DRC ran without the kit's extra rules and without its density
+  rules (`[decks] extra_rules = false` above 10,000 cells). A separate run of
+  the extra rules on the lane was stopped before it finished, so no verdict
+  exists (record signoff_flow, section 4). Neither level has metal fill.
+- The clock skew limit is met with little margin: 0.594 ns against 0.6 ns,
+  with an insertion delay of about 4.35 ns against the plan's 2.5 ns
+  (floorplan and clocking document, section 6.3).
+- Gate-level runs of the bench from random starts other than the sign-off's
+  three can fail the output skid assertion at time 0, before any reset has
+  acted (seeds 10, 26 and 34 of 60 tried). It is an assertion of the RTL,
+  not a fault of the logic, and it is not yet mended.
+- The two surviving lane mutants cannot change an output, by the reasoning
+  in the commit that added tie codewords to the chase case; the top's three
+  survivors and the five control survivors of each level are listed in the
+  sign-off reports.
 
 ## Layout
 
@@ -76,26 +101,28 @@ flat_timing.txt); the RTL freeze and `make signoff`.
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, scan, power grid, placement, clock tree, routing, views and check scripts |
+| `flow/` | Floorplan, scan, power grid, placement, clock tree, routing, ECO, views and check scripts |
 | `checks/` | The project's own checks beside sign-off (scan shift, reset, divider, flat timing, crossings) |
-| `tools/` | Everything that names a tool: commands, synthesis script, versions, log excerpts (see `tools/README.rst`) |
+| `tools/` | Everything that names a tool: commands, synthesis script, hooks, versions, log excerpts (see `tools/README.rst`) |
 | `signoff/` | Sign-off configuration of each level and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Use
 
 The project needs the machine's EDA tools (synthesis, place and route,
-simulation, equivalence, OpenROAD, Verilator) and the sign-off command
-`signoff`; `tools/README.rst` names them and the step each runs. Python 3 with
-its standard library runs the model.
+simulation, equivalence, OpenROAD, Verilator, KLayout) and the sign-off
+command `signoff`; `tools/README.rst` names them and the step each runs.
+Python 3 with its standard library runs the model.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model check, bench, mutants, the lane's flow through placement with its checks, equivalence and early sign-off of both levels |
+| `make ci` | The test command: model check, bench, coverage and mutants at both levels, the lane's flow through placement with its checks, equivalence and early sign-off of both levels |
+| `make signoff` | Both levels from the sources to GDS and views, the floorplan report, `signoff run` on the lane and the top, then `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lane`, `make top` | Synthesis through detailed placement, checks, timing and picture of one level |
-| `make lane-routed`, `make lane-signoff` | The lane's clock trees, routing, GDS and views in `build/lane/views/`, and its whole sign-off run |
+| `make lane-routed`, `make top-routed` | Clock trees, routing, ECO, GDS and views in `build/LEVEL/views/`, routed timing and picture |
+| `make lane-signoff`, `make top-signoff` | The whole sign-off run of one level |
 | `make checks` | The project's own checks on the newest netlists of both levels |
+| `make floorplan-report` | The L outline's area, each region's utilization at placement and the channel widths |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
-| `signoff run signoff/fdec_lane.toml` | Sign-off of the lane; then `signoff/fdec.toml` for the top |
 
 Only `SIGNOFF PASS` from `signoff run` at every level counts as signed off.
