@@ -3,7 +3,8 @@
 # Project checks beside sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings
+.PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
+        check-antenna
 
 CHECKS      := build/checks
 CHECK_SIM   := tools/checks_sim.sh
@@ -16,7 +17,8 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 # Every check runs, and the target fails if one of them did
 checks:
 	@status=0; \
-	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings; do \
+	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
+	             check-antenna; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -216,3 +218,41 @@ check-crossings:
 	    2>/dev/null; \
 	grep -h "FAIL\|^crossings" $(CHECKS)/timing/crossings.txt | head -40; \
 	echo "table: $(CHECKS)/timing/crossings.txt"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Antennas across the lane's edge
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck, in the stricter form that checks/antenna_deck.py
+# writes, on the top's GDS with the lanes merged in. The sign-off reads the
+# lanes as black boxes at the top, so a net that crosses a lane's edge is
+# judged there only by the antenna figures of its abstract. The deck is first
+# run on the check's own three small layouts: one with no diode and one whose
+# diode joins only at Metal2 must give markers, one whose diode joins at
+# Metal1 must give none. Then any marker on the top fails the check. The
+# deck writes a relative report path beside its input, so paths are absolute.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_RUN   = klayout -b -r $(CHECKS)/antenna/strict.drc -rd threads=4
+ANTENNA_OUT   = $(abspath $(CHECKS))/antenna
+
+check-antenna:
+	@echo "== antennas, stricter form of the kit's deck, top GDS with the lanes"
+	$(call need,build/top/views/fdec.gds $(ANTENNA_DECK))
+	@mkdir -p $(CHECKS)/antenna
+	@python3 checks/antenna_deck.py $(ANTENNA_DECK) $(CHECKS)/antenna/strict.drc
+	@for probe in bad late good; do \
+	    $(or $(PYTHON_EXE),python3) checks/antenna_probe.py $$probe $(CHECKS)/antenna/probe_$$probe.gds || exit 1; \
+	    $(ANTENNA_RUN) -rd input=$(CHECKS)/antenna/probe_$$probe.gds -rd topcell=probe \
+	        -rd report=$(ANTENNA_OUT)/probe_$$probe.lyrdb -rd log=$(ANTENNA_OUT)/probe_$$probe.log \
+	        > $(CHECKS)/antenna/probe_$$probe.out 2>&1 || { echo "antenna deck failed on probe $$probe"; exit 1; }; \
+	    expect=$$([ $$probe = good ] || echo --expect-markers); \
+	    python3 checks/antenna_report.py $(CHECKS)/antenna/probe_$$probe.lyrdb $$expect \
+	        > $(CHECKS)/antenna/probe_$$probe.txt \
+	        || { echo "antenna check misjudged probe $$probe"; cat $(CHECKS)/antenna/probe_$$probe.txt; exit 1; }; \
+	    echo "probe $$probe: $$(head -1 $(CHECKS)/antenna/probe_$$probe.txt | cut -d, -f2) as expected"; \
+	done
+	@$(ANTENNA_RUN) -rd input=build/top/views/fdec.gds -rd topcell=fdec \
+	    -rd report=$(ANTENNA_OUT)/top.lyrdb -rd log=$(ANTENNA_OUT)/top.log \
+	    > $(CHECKS)/antenna/top.out 2>&1 || { tail -5 $(CHECKS)/antenna/top.out; exit 1; }
+	@python3 checks/antenna_report.py $(CHECKS)/antenna/top.lyrdb > $(CHECKS)/antenna/top.txt; \
+	    status=$$?; cat $(CHECKS)/antenna/top.txt; exit $$status
