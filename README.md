@@ -83,10 +83,14 @@ Open:
 - The clock skew limit is met with little margin: 0.594 ns against 0.6 ns,
   with an insertion delay of about 4.35 ns against the plan's 2.5 ns
   (floorplan and clocking document, section 6.3).
-- Gate-level runs of the bench from random starts other than the sign-off's
-  three can fail the output skid assertion at time 0, before any reset has
-  acted (seeds 10, 26 and 34 of 60 tried). It is an assertion of the RTL,
-  not a fault of the logic, and it is not yet mended.
+- RTL runs of the bench from random register starts (the simulator's
+  random reset values, which the sign-off's RTL runs do not use) can fail
+  the output skid assertion at time 0, before any reset has acted: seeds 10,
+  26 and 34 of 60 tried, test align, repeated on 2026-12-21. The assertion
+  is disabled only while the reset is low, so it judges random start values
+  at the first clock edge. It is not a fault of the logic, and it is not
+  mended, since an RTL change after freeze for an assertion alone would
+  rebuild both levels. The gate-level runs hold no RTL assertions.
 - The two surviving lane mutants cannot change an output, by the reasoning
   in the commit that added tie codewords to the chase case; the top's three
   survivors and the five control survivors of each level are listed in the
