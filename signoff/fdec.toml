@@ -81,6 +81,13 @@ gds  = "$lane_views/fdec_lane.gds"
 lib  = { slow = "$lane_views/fdec_lane_slow.lib", typical = "$lane_views/fdec_lane_typ.lib", fast = "$lane_views/fdec_lane_fast.lib" }
 report = "build/lane/signoff/report.json"
 
+# The kit's extra rules run on one core a deck, and two of their decks ran
+# for over two hours on the top. They are left out here, as a release run
+# leaves them out above 10,000 cells, and are run to the end on their own
+# (record top_drc).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/top/synth/synth.v"
 def   = "build/top/final.def"
