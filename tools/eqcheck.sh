@@ -16,6 +16,10 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=RM_IHPSG13_2P_256x32_c2_bm_bist
 threads=${THREADS:-4}
 
+# Optional: hardened blocks compared at their pins, and inputs held constant
+blackbox=${EQ_BLACKBOX:+--blackbox $EQ_BLACKBOX}
+constants=${EQ_CONSTANTS:-"scan_en: 0"}
+
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
 work=$(realpath build)/$level/eqcheck
@@ -27,7 +31,7 @@ cp -r "build/$level/synth/stages" "$work/in/stages"
 
 # Reference without the scan outputs, which the RTL ties low until the chains
 # are stitched
-gatesyn ref --top "$top" --lib "$work/in/cells.lib" --lib "$work/in/sram.lib" \
+gatesyn ref --top "$top" --lib "$work/in/cells.lib" --lib "$work/in/sram.lib" $blackbox \
     --remove-port scan_out -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # The same port comes off a copy of the netlist, where it stays a wire
@@ -43,6 +47,7 @@ PYTHON
 
 clock_list=$(echo "$clocks" | sed "s/[^ ][^ ]*/'&'/g; s/ /, /g")
 sed -e "s/@TOP@/$top/" -e "s/@CLOCKS@/$clock_list/" -e "s/@THREADS@/$threads/" \
+    -e "s/@CONSTANTS@/$constants/" \
     tools/eqcheck_job.yaml > "$work/job.yaml"
 
 cd "$work"
