@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-        check-antenna
+        check-antenna check-equiv-top
 
 CHECKS      := build/checks
 CHECK_SIM   := tools/checks_sim.sh
@@ -18,7 +18,7 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 checks:
 	@status=0; \
 	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-	             check-antenna; do \
+	             check-antenna check-equiv-top; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -256,3 +256,16 @@ check-antenna:
 	    > $(CHECKS)/antenna/top.out 2>&1 || { tail -5 $(CHECKS)/antenna/top.out; exit 1; }
 	@python3 checks/antenna_report.py $(CHECKS)/antenna/top.lyrdb > $(CHECKS)/antenna/top.txt; \
 	    status=$$?; cat $(CHECKS)/antenna/top.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Routed top against the RTL
+# ----------------------------------------------------------------------------
+
+# The sign-off's RTL check of the top settles the packet CRC's compare points
+# by random simulation only. This proves the routed top netlist equal to the
+# RTL with the lanes and SRAMs compared at their pins and scan held off.
+check-equiv-top:
+	@echo "== equivalence, routed top netlist against the RTL, lanes as black boxes"
+	$(call need,build/top/final.v build/top/synth/synth.v)
+	@EQ_BLACKBOX=fdec_lane EQ_CONSTANTS="scan_en: 0, scan_mode: 0" \
+	    $(EQUIV) top fdec build/top/final.v "clk_sym scan_clk" $(TOP_RTL)
