@@ -216,3 +216,7 @@ Latency   Mean clock latency to the registers, slow and fast        ``build/<lev
 The chip needs the views of ``fdec``. Those of ``fdec_lane`` are needed as
 well for a flat netlist simulation or for flat timing, because the netlist of
 the top instantiates the lane as a macro.
+
+The GDS of both levels has filler cells in every row but no metal or active
+fill, and the kit's density rules have not been run on it. Fill and the
+density check must therefore be done at chip level, over the block as well.
