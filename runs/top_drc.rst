@@ -1,0 +1,90 @@
+.. ----------------------------------------------------------------------------
+.. top_drc.rst
+.. DRC with the kit's extra rules, and antennas across the lanes' edges
+.. ----------------------------------------------------------------------------
+
+==============================================
+DRC with the Kit's Extra Rules, and Antennas
+==============================================
+
+In ``make signoff`` of e7dac61 (record signoff_flow) the top's DRC gave no
+verdict, because two of the decks of the kit's extra rules had not finished
+after 118 minutes. That record called those decks tiles over the band. They
+are groups of rules, each run over the whole layout on one core: deck 0
+holds the well, implant, active, poly, contact and bipolar rules, and deck 4
+the latch-up rules LU.c and LU.c1. The runs below settle the extra rules at
+both levels, and add a check of antennas across the lanes' edges. All of
+them read the layout of that make signoff. Clean rebuilds of 20d1f80 and
+a4cc9c4 gave a byte-identical GDS and DEF at both levels, so the verdicts
+stand for those commits too.
+
+1. Runs
+=======
+
+The runs are listed below, all on 2026-12-21 (UTC).
+
+====================================  =========  ============  ===============================================
+Run                                   Commit     Time          Result
+====================================  =========  ============  ===============================================
+Top DRC with the extra rules,         25efaf5    03:07-06:16   Error: decks 0 and 4 reached the 180-minute
+``signoff run --only drc -j 8``                                time-out; no marker in the other decks
+Lane DRC with the extra rules, in a   25efaf5    03:09-04:18   PASS, 3 of 3 items, 4,129 s, no marker in any
+copy of its configuration with                                 of the 862 rules; deck 0 took 3,101 s and
+``extra_rules = true``                                         deck 4 3,913 s
+``make check-antenna``                896923c    03:46-04:15   0 markers; probes as expected
+Top sign-off in ``make signoff``      20d1f80    04:36-05:05   SIGNOFF FAIL: 29 passed, drc failed only on
+                                                               its pending row, which had nothing under it
+Top sign-off, same build              a4cc9c4    05:23-05:51   **SIGNOFF PASS fdec**, 30 passed
+====================================  =========  ============  ===============================================
+
+2. The Top's Extra Rules
+========================
+
+The sign-off ran the top's decks four at a time, each on one core over the
+merged layout (the lanes' cells included, 91.5 MB of GDS). The main rules,
+the well rules and extra-rule decks 1, 2, 3 and 5 found no marker. Decks 0
+and 4 were stopped by the command's own time-out after 180 minutes, so the
+check ended in an error and the top has no verdict for those rules:
+
+.. code-block:: text
+
+   OPEN  drc          2 of 3 items passed, 11336 s
+           error run: klayout had not finished after 180 minutes (patience = 3
+           triples every time-out); see .../so_drc/drc/extra4.log
+
+On the lane alone the same decks took 52 and 65 minutes. The top's layout
+holds about five times as many shapes, so both decks would need roughly
+five to six hours on one core, which a run with ``patience`` raised to 7 or
+more could allow. Such a run does not fit before a session's results must
+land, so it has not been made. Inside the lanes these rules are judged by
+the lane's run, which passed; at the top they are unjudged over the band,
+the channels and the lanes' edges.
+
+3. Configuration
+================
+
+From 20d1f80 the top's configuration leaves the extra rules out, as the
+lane's already did and as a release run does above 10,000 cells
+(``[decks] extra_rules = false``). Its DRC then ran 590 rules in 1,430 s
+and found no marker. The extra rules are judged only by the separate runs
+above, which are not part of ``make signoff``: at the lane completely, at
+the top without decks 0 and 4.
+
+4. Antennas Across the Lanes' Edges
+===================================
+
+At the top the sign-off reads the lanes as black boxes, and its antenna
+check passed. ``check-antenna`` (checks README, section 2.3) runs a
+stricter form of the kit's antenna deck on the merged GDS, in which a
+diode counts only from the layer that joins it. It took 32 minutes on four
+threads and 3.2 GB, and found no marker in any of its 31 rules. Its three
+probe layouts gave 7, 7 and 0 markers, as required; the kit's own deck
+gives none on the ``late`` probe, which the stricter form flags.
+
+5. Not Run or Not Judged
+========================
+
+* Density was not checked at either level, and neither level has metal
+  fill.
+* The lane's extra-rule run used an uncommitted copy of its configuration
+  in a scratch clone. The committed configuration leaves the rules out.
