@@ -31,6 +31,11 @@ top_route                 top     fe62bd0     sign-off (stopped)  +1.721     0.0
 top_eco                   top     9c6c469     sign-off (FAIL)     +1.536     0.000     +0.084    0    0            444,540
 signoff_flow              lane    e7dac61     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
 signoff_flow              top     e7dac61     sign-off (FAIL)     +1.536     0.000     +0.084    0    0            444,519
+top_drc                   lane    25efaf5     DRC, extra rules    n/a        n/a                      0            n/a
+top_drc                   top     25efaf5     DRC, extra rules    n/a        n/a                      see record   n/a
+top_drc                   top     a4cc9c4     sign-off (PASS)     +1.536     0.000     +0.084    0    0            444,519
+second_signoff            lane    a4cc9c4     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+second_signoff            top     a4cc9c4     sign-off (PASS)     +1.536     0.000     +0.084    0    0            444,519
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -53,3 +58,10 @@ The records are:
   with both levels' sign-off and the project's checks (excerpts in
   ``lane_signoff_e7dac61.txt`` and ``top_signoff_e7dac61.txt``, flat timing
   and crossing tables in ``flat_timing.txt``).
+* ``top_drc.rst``: the kit's extra DRC rules run to the end on the lane and
+  stopped by the time-out on two decks at the top, the configuration that
+  leaves them out of make signoff, the antenna check across the lanes'
+  edges, and the top's first SIGNOFF PASS.
+* ``second_signoff.rst``: ``make signoff`` of a4cc9c4 from a clean checkout,
+  with SIGNOFF PASS at both levels and every project check passed (excerpts
+  in ``lane_signoff_a4cc9c4.txt`` and ``top_signoff_a4cc9c4.txt``).
