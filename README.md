@@ -98,8 +98,9 @@ Open:
   at the first clock edge. It is not a fault of the logic, and it is not
   mended, since an RTL change after freeze for an assertion alone would
   rebuild both levels. The gate-level runs hold no RTL assertions.
-- `make ci` took 24 minutes on a clean clone of baeb912 while two
-  sign-off runs shared the machine, over its aim of 20 minutes.
+- `make ci` takes longer than its aim of 20 minutes: 24 minutes on a clean
+  clone of baeb912 while two sign-off runs shared the machine, and 25
+  minutes on one of b041cb9 with the machine otherwise idle.
 - The two surviving lane mutants cannot change an output, by the reasoning
   in the commit that added tie codewords to the chase case; the top's three
   survivors and the five control survivors of each level are listed in the
