@@ -85,3 +85,10 @@ min = 3950
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles, sample to output word, pkt_ready high
 max = 1200
+
+# Outline at RTL freeze: the L at 52% utilization at start, 3,585.6 x 2,835 um
+# bounding box (10.165 mm2), with room for row and track rounding only
+
+[[goal]]
+figure = "die_area_um2"
+max = 10200000

@@ -30,3 +30,10 @@ ir_drop_pct = 2.0                    # the lane's share of 3%; the top has 1%
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze: the lane at 52% utilization at start, about
+# 1,171 x 1,171 um (1.371 mm2), with room for row and track rounding only
+
+[[goal]]
+figure = "die_area_um2"
+max = 1380000
