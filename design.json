@@ -82,7 +82,8 @@
       "+test=backpressure",
       "+test=regs",
       "+test=align",
-      "+test=starts"
+      "+test=starts",
+      "+test=align +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,19 @@ module fdec_output
     end
   end
 
-  skid_and_read_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && read_pending));
+`ifndef SYNTHESIS
+  // Start values are random until a reset has acted, so the exclusion is
+  // judged only from the first reset on
+  bit reset_seen = 1'b0;
+
+  always_latch begin
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+    end
+  end
+
+  skid_and_read_exclusive : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(skid_valid && read_pending));
+`endif
 
   // Packet selection
   logic       load;
