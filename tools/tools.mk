@@ -12,7 +12,7 @@ EQUIV    = tools/eqcheck.sh
 SIGNOFF  = signoff run
 
 # Commands the flow and its checks need on the machine
-TOOL_COMMANDS = gatesyn laypnr eqcheck poppy openroad verilator signoff
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy openroad sta verilator signoff
 
 .PHONY: tools-check
 tools-check:
