@@ -7,6 +7,8 @@
         check-antenna check-equiv-top
 
 CHECKS      := build/checks
+CHECK_HOOKS := tools/check_hooks.tcl
+export CHECK_HOOKS
 CHECK_SIM   := tools/checks_sim.sh
 CHECK_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

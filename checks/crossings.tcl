@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source checks/flat_load.tcl
+source $::env(CHECK_HOOKS)
 set_propagated_clock [all_clocks]
 
 set functional_clocks {clk_sym clk_dec clk_pkt}
@@ -11,18 +12,65 @@ set regions           [concat $lanes top root]
 set skew_limit        0.6
 set insertion_limit   5.1
 set failures          {}
+set exceptions        {}
+set root_seen         {}
+set scan_paths        {}
 
-# The divider and its synchronizers are clocked at the clk_sym root, ahead of
-# the delay that balances the clk_sym branch to the divided clocks. They form
-# a region of their own, which is reported but not held to the skew limit.
+# A register belongs to the root when its clock is tapped from the clk_sym
+# scan multiplexer's own output, ahead of the delay that balances the clk_sym
+# branch to the divided clocks. The root generates the clocks and is no
+# region of the balanced trees, so its latency stays out of the skew of each
+# clock, but every path between it and a balanced register is a crossing.
+# Only the two divider registers are clocked there.
+set root_mux_pin [get_pins u_clocks.u_sym_mux.u_cell/X]
+set root_net [get_full_name [get_nets -of_objects $root_mux_pin]]
+set root_registers {}
+foreach pin [get_pins -of_objects [get_nets $root_net] -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+        lappend root_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+}
+if {![llength $root_registers]} {
+    error "crossings: no register is clocked from $root_net"
+}
+
 proc region_of {name clock} {
     if {[regexp {^(u_lane[0-3])/} $name -> lane]} {
         return $lane
     }
-    if {$clock eq "clk_sym" && [string match u_clocks.* $name]} {
+    if {[regsub {/[^/]+$} $name {}] in $::root_registers} {
         return root
     }
     return top
+}
+
+# True when every root path of a crossing is listed below
+proc root_paths_listed {paths} {
+    if {![llength $paths]} {
+        return 0
+    }
+    foreach path $paths {
+        if {[lindex $path 1] eq ""} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Paths between the root and the balanced trees that are safe for a reason
+# other than skew: launch pin, capture pin, reason. The divider's enable and
+# clear come from its control registers on the balanced clk_sym tree. Those
+# paths launch a whole insertion delay after the root's edge and are captured
+# at the root's next edge, so the setup check times the skew in full and
+# hold gains it. The clocks stop and restart only through them, and the
+# divider check simulates that on the routed netlist at both corners.
+set root_exceptions {
+    {u_clocks.settle_delay\[*\]*} {u_clocks.*_level*/D}
+    "divider enable from its control registers on the balanced tree; skew timed in setup, adds to hold"
+    {u_clocks.u_run_sync.stage2*} {u_clocks.*_level*/D}
+    "divider enable from its control registers on the balanced tree; skew timed in setup, adds to hold"
+    {u_clocks.settle_delay\[3\]*} {u_clocks.*_level*/RESET_B}
+    "divider clear from its delay line on the balanced tree; skew timed in recovery, adds to removal"
 }
 
 # Earliest early and latest late arrival over a set of clock pins
@@ -108,26 +156,79 @@ foreach delay {max min} {
         lappend ends {*}[find_timing_paths -through [get_pins $lane/*] -path_delay $delay \
             -group_path_count 100000 -endpoint_path_count 1]
     }
+
+    # Paths that start or end at the root, unconstrained ones too. A search
+    # of the netlist below makes sure that none is missing.
+    set root_cells [get_cells $root_registers]
+    lappend ends {*}[find_timing_paths -from $root_cells -path_delay $delay -unconstrained \
+        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint]
+    lappend ends {*}[find_timing_paths -to $root_cells -path_delay $delay -unconstrained \
+        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint]
     foreach end $ends {
         set start_pin [get_property $end startpoint]
         set end_pin   [get_property $end endpoint]
         set launch_clock  [get_property $end startpoint_clock]
         set capture_clock [get_property $end endpoint_clock]
-        if {$launch_clock eq "" || $capture_clock eq ""} continue
+        set capture_pin   [get_property $end endpoint_clock_pin]
+        if {[get_property $start_pin is_port] || [get_property $end_pin is_port]} continue
+
+        # A false path has no capture clock: the capture register's own
+        # clock pin stands for it
+        if {$capture_clock eq ""} {
+            foreach pin [get_pins -of_objects [get_cells -of_objects $end_pin]] {
+                if {[get_property $pin is_register_clock]} {
+                    set capture_pin $pin
+                    set capture_clock [lindex [get_property $pin clocks] 0]
+                }
+            }
+        }
+        if {$launch_clock eq "" || $capture_clock eq ""} {
+            if {[region_of [get_full_name $start_pin] clk_sym] eq "root" ||
+                [region_of [get_full_name $end_pin] clk_sym] eq "root"} {
+                error "crossings: no clock at the ends of [get_full_name $start_pin] to [get_full_name $end_pin]"
+            }
+            continue
+        }
         set launch  [get_name $launch_clock]
         set capture [get_name $capture_clock]
         if {$launch ni $functional_clocks || $capture ni $functional_clocks} continue
-        if {[get_property $start_pin is_port] || [get_property $end_pin is_port]} continue
         set from [region_of [get_full_name $start_pin] $launch]
         set to   [region_of [get_full_name $end_pin] $capture]
         if {$launch eq $capture && $from eq $to} continue
+
+        # A scan register's scan data input carries data only in shift, with
+        # scan_en high, so a path that ends there is no crossing in func. The
+        # timing of shift covers it.
+        if {[get_name $end_pin] eq "SCD"} {
+            lappend scan_paths "[get_full_name $start_pin] to [get_full_name $end_pin]"
+            continue
+        }
+
         set key [list $launch $from $capture $to]
         set slack [get_property $end slack]
         if {![dict exists $crossings $key]} {
-            dict set crossings $key [dict create max "" min "" launch "" capture ""]
+            dict set crossings $key [dict create max "" min "" launch "" capture "" paths {}]
+        }
+
+        # A root path is an exception only if it is listed
+        if {$from eq "root" || $to eq "root"} {
+            dict set root_seen [get_full_name [get_cells -of_objects $start_pin]] 1
+            dict set root_seen [get_full_name $end_pin] 1
+            set reason ""
+            foreach {launch_pattern capture_pattern text} $::root_exceptions {
+                if {[string match $launch_pattern [get_full_name $start_pin]] &&
+                    [string match $capture_pattern [get_full_name $end_pin]]} {
+                    set reason $text
+                }
+            }
+            set paths [dict get $crossings $key paths]
+            lappend paths [list "[get_full_name $start_pin] to [get_full_name $end_pin]" $reason]
+            dict set crossings $key paths $paths
         }
         set worst [dict get $crossings $key $delay]
-        if {$worst eq "" || $slack < $worst} {
+        if {![string is double -strict $slack]} {
+            # An unconstrained path has no slack
+        } elseif {$worst eq "" || $slack < $worst} {
             dict set crossings $key $delay $slack
         }
 
@@ -135,7 +236,6 @@ foreach delay {max min} {
         if {[get_property $start_pin is_register_clock]} {
             dict set crossings $key launch [widen [dict get $crossings $key launch] {*}[pin_arrival $start_pin]]
         }
-        set capture_pin [get_property $end endpoint_clock_pin]
         if {$capture_pin ne ""} {
             dict set crossings $key capture [widen [dict get $crossings $key capture] {*}[pin_arrival $capture_pin]]
         }
@@ -151,10 +251,39 @@ foreach lane $lanes {
         error "crossings: the SRAMs of $lane have no clk_sym and clk_dec pins"
     }
     if {![dict exists $crossings $key]} {
-        dict set crossings $key [dict create max "" min "" launch "" capture ""]
+        dict set crossings $key [dict create max "" min "" launch "" capture "" paths {}]
     }
     dict set crossings $key launch [widen [dict get $crossings $key launch] {*}[dict get $memories [list clk_sym $lane]]]
     dict set crossings $key capture [widen [dict get $crossings $key capture] {*}[dict get $memories [list clk_dec $lane]]]
+}
+
+# Every register that drives a root register's data or clear, and every
+# register input that a root register drives, must be at the end of a path
+# found above, unless both ends are at the root. Scan inputs are left out.
+set root_inputs {}
+set root_outputs {}
+foreach name $root_registers {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin is_register_clock]} continue
+        if {[get_property $pin direction] eq "input"} {
+            if {[get_name $pin] in {SCD SCE}} continue
+            lappend root_inputs $pin
+        } else {
+            lappend root_outputs $pin
+        }
+    }
+}
+foreach pin [cone_startpoints $root_inputs] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell in $root_registers || [dict exists $root_seen $cell]} continue
+    error "crossings: [get_full_name $pin] reaches the root, but no timed path from it was found"
+}
+foreach pin [cone_endpoints $root_outputs] {
+    if {[get_property $pin is_port] || [get_property $pin is_register_clock] || [get_name $pin] eq "SCD"} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell in $root_registers || [dict exists $root_seen [get_full_name $pin]]} continue
+    error "crossings: the root reaches [get_full_name $pin], but no timed path to it was found"
 }
 
 # ----------------------------------------------------------------------------
@@ -229,8 +358,13 @@ foreach key [lsort [dict keys $crossings]] {
     lassign $capture_range capture_early capture_late
     set setup_skew [expr {$launch_late - $capture_early - $credit}]
     set hold_skew  [expr {$capture_late - $launch_early - $credit}]
-    if {$from eq "root" || $to eq "root"} {
-        set result root
+    if {max($setup_skew, $hold_skew) <= $skew_limit} {
+        set result pass
+    } elseif {($from eq "root" || $to eq "root") && [root_paths_listed [dict get $crossings $key paths]]} {
+        set result exception
+        foreach path [lsort -unique [dict get $crossings $key paths]] {
+            lappend exceptions [list $launch $from $capture $to [expr {max($setup_skew, $hold_skew)}] {*}$path]
+        }
     } elseif {max($setup_skew, $hold_skew) > $skew_limit} {
         set result FAIL
         lappend failures "skew from $launch in $from to $capture in $to"
@@ -248,6 +382,34 @@ foreach key [lsort [dict keys $crossings]] {
 }
 puts $out ""
 
+# The root's registers, and the crossings over the limit that are listed
+# exceptions, each with its paths and reason
+puts $out "Root registers, clocked from $root_net: [llength $root_registers]"
+foreach name [lsort $root_registers] {
+    puts $out "  $name"
+}
+puts $out ""
+puts $out "Paths between the root and the balanced trees"
+foreach key [lsort [dict keys $crossings]] {
+    foreach path [lsort -unique [dict get $crossings $key paths]] {
+        lassign $path text reason
+        puts $out "  [join $key { }]: $text[expr {$reason eq {} ? {, not listed} : {, listed}}]"
+    }
+}
+puts $out ""
+puts $out "Paths to scan data inputs, held off by scan_en in func and not crossings"
+foreach path [lsort -unique $scan_paths] {
+    puts $out "  $path"
+}
+puts $out ""
+puts $out "Exceptions over the skew limit, not passes: [llength $exceptions]"
+foreach exception $exceptions {
+    lassign $exception launch from capture to skew path reason
+    puts $out [format "  %s %s to %s %s, skew %.3f ns: %s" $launch $from $capture $to $skew $path]
+    puts $out "    reason: $reason"
+}
+puts $out ""
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -257,5 +419,9 @@ if {[llength $failures]} {
     close $out
     exit 1
 }
-puts $out "crossings: all limits met at the $corner corner"
+if {[llength $exceptions]} {
+    puts $out "crossings: all limits met at the $corner corner, with [llength $exceptions] root paths held as listed exceptions"
+} else {
+    puts $out "crossings: all limits met at the $corner corner"
+}
 close $out

@@ -176,6 +176,52 @@ module divider_tb;
   always @(clk_pkt_out) forwarded.take(clk_pkt_out);
 
   // ==========================================================================
+  // Divider reset into the phase register
+  // ==========================================================================
+
+  // The divider's reset leaves the root and clears top_phase_retime on the
+  // balanced clk_dec tree. Its recovery and removal are not timed, because
+  // clk_dec is stopped whenever that reset changes. Each change at the
+  // register must therefore lie at least half a clk_sym period from every
+  // rising edge of the register's own clock.
+  wire phase_reset = dut.\u_resets.top_phase_retime$_DFF_PP0_ .RESET_B;
+  wire phase_clock = dut.\u_resets.top_phase_retime$_DFF_PP0_ .CLK;
+
+  real phase_clock_rise;
+  real phase_reset_change;
+  real phase_gap;
+  int  phase_changes;
+  bit  phase_watch;
+
+  initial begin
+    phase_clock_rise   = -1.0e9;
+    phase_reset_change = -1.0e9;
+    phase_watch        = 1'b0;
+  end
+
+  task automatic clear_phase();
+    phase_gap     = 1.0e9;
+    phase_changes = 0;
+  endtask
+
+  always @(posedge phase_clock) begin
+    phase_clock_rise = $realtime;
+    if (phase_watch && $realtime - phase_reset_change < phase_gap) begin
+      phase_gap = $realtime - phase_reset_change;
+    end
+  end
+
+  always @(phase_reset) begin
+    if (phase_watch && !$isunknown(phase_reset)) begin
+      phase_reset_change = $realtime;
+      phase_changes++;
+      if ($realtime - phase_clock_rise < phase_gap) begin
+        phase_gap = $realtime - phase_clock_rise;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Cases
   // ==========================================================================
 
@@ -209,14 +255,17 @@ module divider_tb;
         break;
       end
     end
+    if (phase_watch && (phase_changes < 2 || phase_gap < PERIOD / 2)) begin
+      faults = {faults, " divider reset changed near a clk_dec edge at the phase register"};
+    end
     if (dec_clock !== 1'b1 && dec_clock !== 1'b0 || pkt_clock !== 1'b1 && pkt_clock !== 1'b0 ||
         clk_pkt_out !== 1'b1 && clk_pkt_out !== 1'b0) begin
       faults = {faults, " clock unknown"};
     end
-    $display("%5s  %8s  %6d  %7.1f  %7.3f  %7.3f  %6s  %6.2f  %6.2f  %6.2f  %6.2f  %s",
+    $display("%5s  %8s  %6d  %7.1f  %7.3f  %7.3f  %6s  %6.2f  %6.2f  %6.2f  %6.2f  %7.2f  %s",
              phase, position, length, dec.stop_length / PERIOD, dec.restart_offset, pkt.restart_offset,
              (dec.restart_edge == pkt.restart_edge) ? "yes" : "no",
-             dec.shortest_high, dec.shortest_low, pkt.shortest_high, pkt.shortest_low,
+             dec.shortest_high, dec.shortest_low, pkt.shortest_high, pkt.shortest_low, phase_gap,
              (faults == "") ? "pass" : {"FAIL", faults});
     if (faults != "") begin
       failures++;
@@ -228,14 +277,15 @@ module divider_tb;
     sym_rises = 0;
     rst_sym_n = 1'b0;
 
-    $display("phase  position  length  stopped  dec_rise  pkt_rise  same    dec_hi  dec_lo  pkt_hi  pkt_lo  result");
-    $display("                cycles   cycles   ns        ns        edge    ns      ns      ns      ns");
+    $display("phase  position  length  stopped  dec_rise  pkt_rise  same    dec_hi  dec_lo  pkt_hi  pkt_lo  rst_gap  result");
+    $display("                cycles   cycles   ns        ns        edge    ns      ns      ns      ns      ns");
 
     // From the unknown start
     #1;
     dec.clear();
     pkt.clear();
     forwarded.clear();
+    clear_phase();
     repeat (START_CYCLES) @(posedge clk_sym);
     #(PERIOD / 3);
     rst_sym_n = 1'b1;
@@ -253,6 +303,8 @@ module divider_tb;
           dec.clear();
           pkt.clear();
           forwarded.clear();
+          clear_phase();
+          phase_watch = 1'b1;
           rst_sym_n = 1'b0;
           #(LENGTHS[length_index] * PERIOD);
           rst_sym_n = 1'b1;
