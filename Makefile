@@ -39,7 +39,7 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
         top-synth top-floorplan top-scan top-pdn top-global-place top-place \
         top-check top-timing top-picture top-early \
         top-cts top-global-route top-fill top-detail-route top-eco top-gds top-views \
-        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff
+        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff
 
 all: lane top
 
@@ -377,6 +377,68 @@ top-signoff: build/top/final.def build/top/views/fdec.gds build/top/synth/synth.
 	    status=$$?; tail -4 build/top/signoff.log; exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The views of both routed levels for the chip, one folder a level with a
+# list of its files. The abstracts are cut to the die outline. The
+# constraints are written out on the routed layout with every port delay
+# resolved, and each is read back on the netlist and Liberty alone.
+HANDOFF      := build/handoff
+STA          := sta -no_init -no_splash -exit
+SLOW_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib _fast.lib .v _slow.spef _fast.spef \
+                _func.sdc _shift.sdc _latency_slow.txt _latency_fast.txt)
+
+# Written beside the timing views by the same sessions
+build/lane/views/fdec_lane_slow.spef build/lane/views/fdec_lane_fast.spef: build/lane/views/fdec_lane_slow.lib ;
+build/top/views/fdec_slow.spef build/top/views/fdec_fast.spef build/top/views/fdec_latency_fast.txt: \
+        build/top/views/fdec_slow.lib ;
+
+$(HANDOFF)/fdec_lane/%: build/lane/views/%
+	@mkdir -p $(@D)
+	@cp $< $@
+$(HANDOFF)/fdec/%: build/top/views/%
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/fdec_lane/fdec_lane.lef: build/lane/views/fdec_lane.lef build/lane/final.def flow/abstract_outline.py
+	@mkdir -p $(@D)
+	@python3 flow/abstract_outline.py --def build/lane/final.def $< $@
+$(HANDOFF)/fdec/fdec.lef: build/top/views/fdec.lef build/top/final.def flow/abstract_outline.py
+	@mkdir -p $(@D)
+	@python3 flow/abstract_outline.py --def build/top/final.def $< $@
+
+# Constraints of one mode: level, design, mode, output, Liberty of the
+# level's hardened blocks. The read-back fails on any warning or error
+# before the constraints are in, and on a reference to an installed file.
+define handoff_sdc
+	@mkdir -p $(@D)
+	$(call layout,$(1),handoff_sdc,handoff_sdc_$(3),MODE=$(3) SDC_OUT=$(4))
+	@LIBERTY="$(SLOW_LIBERTY) $(5)" NETLIST=build/$(1)/views/$(2).v DESIGN=$(2) SDC=$(4) \
+	    $(STA) flow/handoff_readback.tcl > build/$(1)/handoff_readback_$(3).log 2>&1; \
+	    status=$$?; log=build/$(1)/handoff_readback_$(3).log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^read back: " $$log || sed '/^read back: /q' $$log | grep -q "Warning\|Error"; then \
+	        echo "$(4) does not read back alone"; cat $$log; rm -f $(4); exit 1; fi; \
+	    if grep -n "/opt/\|^source \|at_mean_arrival\|mean_clock_arrival\|::env" $(4); then \
+	        echo "$(4) refers to an installed file or helper"; rm -f $(4); exit 1; fi; \
+	    echo "== $(1) $(3) constraints read back: $$(grep -c "^set_\(input\|output\)_delay" $(4)) port delays"
+endef
+
+$(HANDOFF)/fdec_lane/fdec_lane_%.sdc: constraints/fdec_lane_%.sdc build/lane/10_eco.odb build/lane/views/fdec_lane.v \
+        $(ROUTING) flow/lane.tcl flow/handoff_sdc.tcl flow/handoff_readback.tcl
+	$(call handoff_sdc,lane,fdec_lane,$*,$@)
+$(HANDOFF)/fdec/fdec_%.sdc: constraints/fdec_%.sdc build/top/10_eco.odb build/top/views/fdec.v $(LANE_ROUTED_VIEWS) \
+        $(ROUTING) flow/top.tcl flow/handoff_sdc.tcl flow/handoff_readback.tcl
+	$(call handoff_sdc,top,fdec,$*,$@,build/lane/views/fdec_lane_slow.lib)
+
+handoff: $(call handoff_views,fdec_lane) $(call handoff_views,fdec)
+	@python3 flow/handoff_list.py $(HANDOFF)/fdec_lane fdec_lane
+	@python3 flow/handoff_list.py $(HANDOFF)/fdec fdec
+	@$(MAKE) --no-print-directory check-lef-outline
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -392,13 +454,13 @@ ci-flow:
 	$(MAKE) top-early
 
 # The test command: the model's own check and the cases generated from it,
-# the bench, its coverage and its mutants at both levels, then the flow above
+# then the bench, its coverage and its mutants at both levels beside the flow
+# above, which share no file
 ci: tools-check
 	python3 model/check_model.py
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
-	$(MAKE) -j2 ci-function-top ci-function-lane
-	$(MAKE) ci-flow
+	$(MAKE) -j3 ci-function-top ci-function-lane ci-flow
 
 ci-function-top:
 	@mkdir -p build/ci
@@ -430,12 +492,12 @@ floorplan-report: lane-check top-check
 	@cat build/floorplan.txt
 
 # Every level from its sources to GDS and views, the sign-off command on
-# both, then the project's own checks. Each part runs even if an earlier one
-# failed, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv from the run.
+# both, the hand-off views, then the project's own checks. Each part runs
+# even if an earlier one failed, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff:
 	@status=0; \
-	for target in lane-routed top-routed floorplan-report lane-signoff top-signoff checks; do \
+	for target in lane-routed top-routed floorplan-report lane-signoff top-signoff handoff checks; do \
 	    echo "== make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "make $$target FAILED"; status=1; }; \
 	done; \

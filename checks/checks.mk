@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-        check-antenna check-equiv-top
+        check-antenna check-equiv-top check-lef-outline check-liberty-top
 
 CHECKS      := build/checks
 CHECK_HOOKS := tools/check_hooks.tcl
@@ -20,7 +20,7 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 checks:
 	@status=0; \
 	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-	             check-antenna check-equiv-top; do \
+	             check-antenna check-equiv-top check-lef-outline check-liberty-top; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -271,3 +271,90 @@ check-equiv-top:
 	$(call need,build/top/final.v build/top/synth/synth.v)
 	@EQ_BLACKBOX=fdec_lane EQ_CONSTANTS="scan_en: 0, scan_mode: 0" \
 	    $(EQUIV) top fdec build/top/final.v "clk_sym scan_clk" $(TOP_RTL)
+
+# ----------------------------------------------------------------------------
+# Hand-off abstracts against the die outline
+# ----------------------------------------------------------------------------
+
+# Each level's hand-off abstract must carry its DEF's die outline on the
+# OVERLAP layer and keep every pin and obstruction inside it, which at the
+# top leaves the notch free. The check first runs on four faulty copies of
+# the top's abstract that it writes itself, and each must fail.
+OUTLINE_CHECK = $(or $(PYTHON_EXE),python3) checks/lef_outline.py
+
+check-lef-outline:
+	@echo "== hand-off abstracts against the die outline"
+	$(call need,build/handoff/fdec/fdec.lef build/top/final.def build/handoff/fdec_lane/fdec_lane.lef build/lane/final.def)
+	@mkdir -p $(CHECKS)/outline
+	@for probe in obstruction pin missing box; do \
+	    $(OUTLINE_CHECK) --probe $$probe build/handoff/fdec/fdec.lef build/top/final.def \
+	        $(CHECKS)/outline/probe_$$probe.lef || exit 1; \
+	    if $(OUTLINE_CHECK) $(CHECKS)/outline/probe_$$probe.lef build/top/final.def > $(CHECKS)/outline/probe_$$probe.txt; then \
+	        echo "outline check passed probe $$probe"; cat $(CHECKS)/outline/probe_$$probe.txt; exit 1; fi; \
+	    echo "probe $$probe: $$(grep -m1 '^FAIL' $(CHECKS)/outline/probe_$$probe.txt)"; \
+	done
+	@status=0; \
+	$(OUTLINE_CHECK) build/handoff/fdec/fdec.lef build/top/final.def || status=1; \
+	$(OUTLINE_CHECK) build/handoff/fdec_lane/fdec_lane.lef build/lane/final.def || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Top's Liberty view against the flat top
+# ----------------------------------------------------------------------------
+
+# Port slack of the top's slow and fast Liberty views, in a context that
+# passes each port through with the stand-alone constraints, against the
+# flat routed top in func at the same corner. The port delays that count
+# from a reference register take the flat clock arrival at the register that
+# the flat top chose. The check passes when every port agrees within 2% of
+# the clk_sym period once the context puts back what a view cannot hold
+# (Checks, Liberty View of the Top). The typical view in the slow context
+# must fail first.
+LIBERTY_LIMIT := 0.15
+LIBERTY_CHECK  = python3 checks/liberty_context.py
+LIBERTY_OUT   := $(CHECKS)/liberty
+
+# Flat port slack at one corner, and the context's netlist and constraints
+define liberty_flat
+	@mkdir -p $(LIBERTY_OUT)/$(1)
+	@MODE=func CORNER=$(1) CLOCKS=propagated BUILD=$(CHECKS) FLAT=$(LIBERTY_OUT)/$(1)/flat.txt \
+	    LANE_NETLIST=build/lane/views/fdec_lane.v TOP_NETLIST=build/top/views/fdec.v \
+	    LANE_SPEF=build/lane/views/fdec_lane_$(1).spef TOP_SPEF=build/top/views/fdec_$(1).spef \
+	    $(PNR) checks/liberty_flat.tcl > $(LIBERTY_OUT)/$(1)/flat.log 2>&1 || (tail -20 $(LIBERTY_OUT)/$(1)/flat.log; exit 1)
+	@$(LIBERTY_CHECK) wrap build/top/views/fdec.v build/handoff/fdec/fdec_func.sdc $(LIBERTY_OUT)/$(1)/flat.txt \
+	    $(LIBERTY_OUT)/$(1)
+endef
+
+# Port slack in the context: corner, Liberty view, constraint set, result
+define liberty_context
+	@CORNER=$(1) LIBERTY=$(2) CONTEXT_NETLIST=$(LIBERTY_OUT)/$(1)/context.v \
+	    CONTEXT_SDC=$(LIBERTY_OUT)/$(1)/context_$(3).sdc PORTS=$(LIBERTY_OUT)/$(1)/ports_$(4).txt \
+	    $(PNR) checks/liberty_context.tcl > $(LIBERTY_OUT)/$(1)/context_$(4).log 2>&1 \
+	    || (tail -20 $(LIBERTY_OUT)/$(1)/context_$(4).log; exit 1)
+endef
+
+check-liberty-top:
+	@echo "== top Liberty views in a context against the flat top, func, slow and fast corners"
+	$(call need,build/handoff/fdec/fdec_slow.lib build/handoff/fdec/fdec_typ.lib build/handoff/fdec/fdec_fast.lib \
+	    build/handoff/fdec/fdec_func.sdc build/top/views/fdec.v build/lane/views/fdec_lane.v \
+	    build/top/views/fdec_slow.spef build/lane/views/fdec_lane_slow.spef \
+	    build/top/views/fdec_fast.spef build/lane/views/fdec_lane_fast.spef)
+	$(call liberty_flat,slow)
+	$(call liberty_context,slow,build/handoff/fdec/fdec_typ.lib,cycles,probe)
+	@$(LIBERTY_CHECK) compare $(LIBERTY_OUT)/slow/flat.txt $(LIBERTY_OUT)/slow/ports_probe.txt \
+	    $(LIBERTY_OUT)/slow/ports_probe.txt $(LIBERTY_OUT)/slow/table_probe.txt --limit $(LIBERTY_LIMIT) --expect-fail \
+	    > $(LIBERTY_OUT)/slow/probe.txt \
+	    || { echo "the typical view passed against the slow flat top"; cat $(LIBERTY_OUT)/slow/probe.txt; exit 1; }
+	@echo "probe typical view: $$(grep -c '^beyond the limit (cycles)' $(LIBERTY_OUT)/slow/probe.txt) group figures beyond the limit, as expected"
+	$(call liberty_context,slow,build/handoff/fdec/fdec_slow.lib,raw,raw)
+	$(call liberty_context,slow,build/handoff/fdec/fdec_slow.lib,cycles,cycles)
+	$(call liberty_flat,fast)
+	$(call liberty_context,fast,build/handoff/fdec/fdec_fast.lib,raw,raw)
+	$(call liberty_context,fast,build/handoff/fdec/fdec_fast.lib,cycles,cycles)
+	@status=0; \
+	for corner in slow fast; do \
+	    echo "-- $$corner corner"; \
+	    $(LIBERTY_CHECK) compare $(LIBERTY_OUT)/$$corner/flat.txt $(LIBERTY_OUT)/$$corner/ports_raw.txt \
+	        $(LIBERTY_OUT)/$$corner/ports_cycles.txt $(LIBERTY_OUT)/$$corner/table.txt --limit $(LIBERTY_LIMIT) || status=1; \
+	done; \
+	exit $$status

@@ -12,7 +12,8 @@ Dolomite-FDEC Integration Notes
 
 Dolomite-FDEC is delivered as one hard block, ``fdec``, which contains four
 copies of the hardened lane ``fdec_lane``. Its outline is an L with a bounding
-box of 3,600 by 2,770 um. The equalizer is placed in the notch at the
+box of 3,585.6 by 2,835 um, from which a notch of 2,382.72 by 1,189.44 um is
+missing at the south-east corner. The equalizer is placed in the notch at the
 south-east corner, which faces the sample pins, and the packet demultiplexer
 is placed north of the block, where the output bus leaves. The outline, the
 pin positions and the power grid are given in the floorplan and clocking
@@ -21,9 +22,9 @@ document (Outline, Pins, and Routing Layers and Power Grid).
 The block routes signals up to TopMetal1 and has its power straps on
 TopMetal2. Chip routes must therefore go around it. The supplies are ``VDD``
 and ``VSS``, reached on the TopMetal2 straps. The notch must stay free in the
-abstract. An abstract written over the whole bounding box covers the notch
-with obstructions, and the first LEF of the top must be checked for this
-before the equalizer is placed.
+abstract. The abstract that the layout tool writes covers the whole bounding
+box, notch included, so the hand-off abstract is cut to the L and checked
+for this before it is handed off (section 9.1).
 
 2. Clocks
 =========
@@ -164,9 +165,21 @@ root.
 The static drop limit of 3% per rail applies inside the block, from its
 TopMetal2 straps to the cells of the lanes, and is shared between the levels
 as the floorplan and clocking document shows (Static IR Drop). The drop in
-the chip grid up to those straps comes on top of it. The power of the block
-will be taken from the sustained workload run of the testbench on the final
-netlist. No figure exists yet.
+the chip grid up to those straps comes on top of it.
+
+The power and drop below come from the sign-off's workload, the sustained
+workload run of the testbench on the final netlist with extracted
+parasitics at the typical corner, in ``make signoff`` of a4cc9c4. The top's
+figure includes the four lanes, which it takes from the lane's own sign-off.
+
+=====================================  ==========  ==================
+Item                                   Power (mW)  Static drop
+=====================================  ==========  ==================
+fdec_lane, each                        19.2        0.12% (1.4 mV)
+fdec, own cells                        12.1
+fdec, own four SRAMs                   4.2
+fdec, whole block with four lanes      93.2        0.43% (5.1 mV)
+=====================================  ==========  ==================
 
 8. Constraint Modes
 ===================
@@ -194,24 +207,35 @@ on the clock ports of the lane with their rising edges aligned, and
 9. Hand-off Views
 =================
 
-Each level, ``fdec_lane`` and ``fdec``, hands off the views listed below.
-``make lane-views`` and ``make top-views`` build them from a checkout, and
-they are not kept in the repository. The Liberty models
-cover the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
-SRAM model of the PDK for the fast corner is characterized at -55 C. The fast
-views of both levels therefore combine it with cells at -40 C.
+``make handoff`` writes the views of each routed level into a folder of its
+own, ``build/handoff/fdec/`` and ``build/handoff/fdec_lane/``, with a list of
+the files in ``files.txt``. The views are not kept in the repository. The
+Liberty models cover the corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C. The SRAM model of the PDK for the fast corner is
+characterized at -55 C. The fast views of both levels therefore combine it
+with cells at -40 C.
 
-========  ========================================================  ==========================
-View      Content                                                   Location
-========  ========================================================  ==========================
-GDS       Layout of the level, with the lanes included at the top   ``build/<level>/views/``
-LEF       Abstract with the outline, pins and obstructions          ``build/<level>/views/``
-Liberty   Timing model for each corner                              ``build/<level>/views/``
-Netlist   Final Verilog netlist                                     ``build/<level>/views/``
-SPEF      Extracted parasitics for maximum and minimum RC           ``build/<level>/views/``
-SDC       Constraints of func and of shift                          ``build/<level>/views/``
-Latency   Mean clock latency to the registers, slow and fast        ``build/<level>/views/``
-========  ========================================================  ==========================
+The views of ``fdec`` are listed below. Those of ``fdec_lane`` are named in
+the same way.
+
+=====================  ==============================================================  ================
+File                   Content                                                         Corner
+=====================  ==============================================================  ================
+fdec.gds               Layout with the four lanes merged in, filler cells in every     all
+                       row
+fdec.lef               Abstract with the L outline on OVERLAP, the pins, and           all
+                       obstructions inside the outline
+fdec_slow.lib          Timing model, func mode                                         slow_1p08V_125C
+fdec_typ.lib           Timing model, func mode                                         typ_1p20V_25C
+fdec_fast.lib          Timing model, func mode                                         fast_1p32V_m40C
+fdec.v                 Routed netlist, with ``fdec_lane`` as a macro                   all
+fdec_slow.spef         Extracted parasitics, maximum RC (capacitance scaled by 1.12)   slow_1p08V_125C
+fdec_fast.spef         Extracted parasitics, minimum RC (capacitance scaled by 0.88)   fast_1p32V_m40C
+fdec_func.sdc          Stand-alone constraints of func                                 slow and fast
+fdec_shift.sdc         Stand-alone constraints of shift                                slow and fast
+fdec_latency_slow.txt  Mean late clock latency from each clock pin to the registers    slow_1p08V_125C
+fdec_latency_fast.txt  Mean late clock latency from each clock pin to the registers    fast_1p32V_m40C
+=====================  ==============================================================  ================
 
 The chip needs the views of ``fdec``. Those of ``fdec_lane`` are needed as
 well for a flat netlist simulation or for flat timing, because the netlist of
@@ -220,3 +244,104 @@ the top instantiates the lane as a macro.
 The GDS of both levels has filler cells in every row but no metal or active
 fill, and the kit's density rules have not been run on it. Fill and the
 density check must therefore be done at chip level, over the block as well.
+
+9.1 Abstract
+------------
+
+The abstract of ``fdec`` gives the bounding box as its SIZE of 3,585.60 by
+2,835.00 um, and the L itself as a polygon on the OVERLAP layer through the
+six corners given in the floorplan and clocking document (Outline
+Derivation). Its obstructions cover the L only. The notch, from (1,202.88, 0)
+to (3,585.60, 1,189.44), holds no pin and no obstruction, and the pins on
+its edges stand 0.42 um inside the outline. ``make handoff`` checks both
+abstracts against the DIEAREA of their DEF (``make check-lef-outline``) and
+fails on any pin or obstruction shape outside the outline and on a missing
+or wrong outline polygon. The abstract of ``fdec_lane`` is a rectangle and
+keeps TopMetal1 open between its supply straps.
+
+9.2 Constraints
+---------------
+
+The constraints of each mode are written out on the routed level with its
+clock trees built, in the same way as for the routed timing reports. They
+source no file and give every value as a number. Before hand-off each file
+is read back alone with the netlist and the slow Liberty models, and on the
+routed layout it gives the same worst setup and hold slack of every clock at
+both corners as the routed timing reports of both levels.
+
+The port delays of ``fdec`` count from the references listed below. A delay
+with ``-reference_pin`` counts from the clock arrival at the named register,
+the register whose arrival is nearest the mean of its clock at both corners,
+and not from the ideal clock edge at the pin. The arrivals are those of the
+routed top after the clock edge at its clock pin, early and late with the
+5% derate.
+
+===============================  ===========  ===========================================  ==============  ==============
+Ports                            Clock        Counted from                                 Slow (ns)       Fast (ns)
+===============================  ===========  ===========================================  ==============  ==============
+Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane1_sym_retime$_DFF_PP0_/CLK``  3.663 to 4.048  1.566 to 1.731
+Scan ports on clk_dec            clk_dec      ``u_resets.lane0_dec_retime$_DFF_PP0_/CLK``  3.638 to 4.021  1.554 to 1.718
+Scan ports on clk_pkt            clk_pkt      ``u_merge.lane_count[23]$_DFFE_PP0P_/CLK``   3.644 to 4.027  1.532 to 1.693
+Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin               4.367 to 4.826  1.831 to 2.024
+Resets                           clk_sym      Ideal edge at the pin, bounded by
+                                              set_max_delay -ignore_clock_latency
+All ports in shift               scan_clk     ``u_merge.lane_count[23]$_DFFE_PP0P_/CLK``   3.876 to 4.284  1.640 to 1.813
+===============================  ===========  ===========================================  ==============  ==============
+
+A tool that does not take ``-reference_pin`` must add the arrival itself. An
+input delay then takes the late arrival for its maximum and the early one for
+its minimum, and an output delay loses the early arrival from its maximum and
+the late one from its minimum. The lane's constraints count from registers
+of the lane in the same way.
+
+9.3 Timing Model
+----------------
+
+``make check-liberty-top`` times the slow and fast models of ``fdec`` in a
+context that passes every port through, with the stand-alone func
+constraints, and compares the slack of each port with that of the flat
+routed top at the same corner. The model must be timed with ``clk_sym``
+propagated. With an ideal clock the timer took the model's clock tree paths
+(0.20 ns shortest, 4.12 ns longest at the slow corner) off the clock pin,
+which moved the hold slack of the samples by 4.1 ns. The setup and hold arcs
+already hold the block's 5% derate, and the clock-to-output arcs take the
+derate of the chip's constraints.
+
+The samples then agree with the flat top as they are. The other ports need
+constraints in the chip for what a timing model cannot hold, as listed
+below.
+
+============================  =====================================================================
+Ports                         Constraint in the chip
+============================  =====================================================================
+Scan ports on clk_dec         Multicycle path of 2 clk_sym periods for setup and 1 for hold, at the
+                              end for inputs and at the start for outputs
+Packet outputs, pkt_ready,    Multicycle path of 4 clk_sym periods for setup and 3 for hold, at the
+scan ports on clk_pkt         end for inputs and at the start for outputs
+clk_pkt_out                   Generated clock of clk_sym divided by 4 on the pin, with the source
+                              latency of the forwarded edge, since the model has no arc to this pin
+Resets                        Bound of 7.5 ns less the clock arrival at the synchronizer, since the
+                              model's setup arcs hold that latency
+Inputs on clk_dec, clk_pkt    Setup uncertainty of the clock of the far register, since the model
+                              captures on clk_sym
+============================  =====================================================================
+
+With these, every port agrees with the flat top within 0.15 ns, 2% of the
+``clk_sym`` period, at both corners. The worst differences at the slow
+corner are shown below, and at the fast corner none exceeds 0.055 ns. The
+flat figures leave out the credit for clock paths that the port's two
+registers share in the block, which a model cannot hold either (up to
+0.37 ns on hold of ``scan_out[16]``). The shift mode has no timing model and
+was not compared, and the typical model was not compared with a flat top.
+
+==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
+Ports           Count  Flat setup  Model       Worst setup      Flat hold   Model       Worst hold
+                       (ns)        setup (ns)  difference (ns)  (ns)        hold (ns)   difference (ns)
+==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
+Samples         84     2.049       2.057       +0.009           0.399       0.390       -0.010
+Resets          3      6.934       6.933       -0.002
+pkt_ready       1      3.728       3.736       +0.008           4.470       4.461       -0.009
+Packet outputs  139    15.290      15.274      -0.016           0.132       0.137       +0.008
+scan_in         20     2.332       2.337       -0.113           0.558       0.635       +0.103
+scan_out        20     1.995       1.982       +0.077           0.586       0.498       -0.093
+==============  =====  ==========  ==========  ===============  ==========  ==========  ===============

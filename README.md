@@ -131,10 +131,11 @@ Python 3 with its standard library runs the model.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model check, bench, coverage and mutants at both levels, the lane's flow through placement with its checks, equivalence and early sign-off of both levels |
-| `make signoff` | Both levels from the sources to GDS and views, the floorplan report, `signoff run` on the lane and the top, then `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Both levels from the sources to GDS and views, the floorplan report, `signoff run` on the lane and the top, the hand-off views, then `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lane`, `make top` | Synthesis through detailed placement, checks, timing and picture of one level |
 | `make lane-routed`, `make top-routed` | Clock trees, routing, ECO, GDS and views in `build/LEVEL/views/`, routed timing and picture |
 | `make lane-signoff`, `make top-signoff` | The whole sign-off run of one level |
+| `make handoff` | The views of both routed levels for the chip in `build/handoff/fdec_lane/` and `build/handoff/fdec/`, each with `files.txt`, stand-alone constraints read back alone, and the abstracts checked against the outline |
 | `make checks` | The project's own checks on the newest netlists of both levels |
 | `make floorplan-report` | The L outline's area, each region's utilization at placement and the channel widths |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` |
