@@ -33,15 +33,16 @@ R2   rst_dec_n alone was released while a write toggle   high      After release
 
 R3   rst_sym_n alone stopped clk_dec and clk_pkt         high      rst_sym_n asserts the clk_dec and clk_pkt resets    Run reset_sym. Netlist reset
      without resetting their domains. After release the            as well. The divider stops after a whole period     simulation of the dividers
-     reader resumed in a bank that was being rewritten,            with both clocks low and no runt pulse, is reset    (planned).
+     reader resumed in a bank that was being rewritten,            with both clocks low and no runt pulse, is reset    (check-divider, both corners).
      a stale block left with out_start, and the top                four clk_sym cycles later, and restarts with both
      captured one lane word twice.                                 divided clocks rising on a clk_sym edge
                                                                    (specification, Clocks and Resets).
 
 R4   In the shift mode the reset retiming registers of   high      Every region, the top included, forces its reset    Scan shift simulation through
      the top were scan registers that drove about 2,000            inactive with scan_mode after its retiming          every chain with an
-     reset pins directly. A 0 shifted through them                 register (specification, Resets).                   alternating pattern (planned).
-     cleared registers in the middle of the shift.
+     reset pins directly. A 0 shifted through them                 register (specification, Resets).                   alternating pattern
+     cleared registers in the middle of the shift.                                                                     (check-scan-lane and
+                                                                                                                       check-scan-top).
 
 R5   rst_pkt_n was released between the block starts of  high      A block is accepted only when the starts of all     Runs skew (missing and early
      lane 0 and lane 3, four words apart. The merge                four lanes fall within 6 clk_pkt cycles of the      block start), reset_sym,
@@ -73,7 +74,7 @@ R8   The failure branch of the decoder (no valid         medium    The decoder h
 
 R9   The cell area of the top band was taken as 0.23     medium    The band is 340 um high and the bounding box about  Utilization check on the first
      mm2. At 19 um2 a cell, 13,000 cells need 0.247                3,600 by 2,770 um. The top also places in the       floorplan of each level
-     mm2, and a band 330 um high started at 53.2%                  channel beneath the band, and starts at 48.6% over  (planned).
+     mm2, and a band 330 um high started at 53.2%                  channel beneath the band, and starts at 48.6% over  (target check, make ci).
      utilization.                                                  both (Floorplan and Clocking, Area and
                                                                    Utilization).
 
