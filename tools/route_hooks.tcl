@@ -42,3 +42,8 @@ proc repair_routed {hold_margin bottom top rules} {
 proc check_routes {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Instances in the fan-in cone of pins, back to register clock pins
+proc fanin_cells {pins} {
+    get_fanin -to $pins -flat -only_cells
+}
