@@ -81,7 +81,6 @@
       "+test=lockloss",
       "+test=backpressure",
       "+test=regs",
-      "+test=align",
       "+test=starts",
       "+test=align +verilator+rand+reset+2 +verilator+seed+10"
     ]

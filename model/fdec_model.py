@@ -440,7 +440,7 @@ def hard_error_delta(value, level):
 
 class Line:
     def __init__(self, frames, skew=(0, 0, 0, 0), first=16, noise=None, inverted=(), missing=(),
-                 early=None, tail=16):
+                 early=None, tail=16, gaps=None):
         self.frames   = frames
         self.skew     = tuple(skew)
         self.first    = first
@@ -448,8 +448,9 @@ class Line:
         self.inverted = set(inverted)
         self.missing  = set(missing)
         self.early    = early or {}
+        self.gaps     = gaps or {}
         self.symbols  = [encode_frame(words) for words in frames]
-        self.cycles   = first + len(frames) * BLOCK_PAIRS + max(self.skew) + tail
+        self.cycles   = self.block_start(len(frames), 0) - self.skew[0] + max(self.skew) + tail
         self.rx       = [0] * self.cycles
 
         for block, symbols in enumerate(self.symbols):
@@ -469,8 +470,10 @@ class Line:
                     field = (start << 20) | (samples[1] << 10) | samples[0]
                     self.rx[begin + pair] |= field << (24 * lane)
 
+    # Idle cycles without samples or starts go ahead of the blocks in gaps
     def block_start(self, block, lane):
-        return self.first + BLOCK_PAIRS * block + self.skew[lane]
+        idle = sum(cycles for later, cycles in self.gaps.items() if later <= block)
+        return self.first + BLOCK_PAIRS * block + idle + self.skew[lane]
 
     def earliest_start(self, block):
         return min(self.block_start(block, lane) for lane in range(LANES))

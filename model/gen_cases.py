@@ -112,7 +112,7 @@ class Case:
         return self.decoder
 
 
-def sent_words(stream, select=None):
+def sent_words(stream, select=None, errored=None):
     words = []
     for packet in stream.packets:
         if packet.kind != "data" or (select is not None and not select(packet)):
@@ -120,7 +120,7 @@ def sent_words(stream, select=None):
         last = len(packet.words) - 1
         for offset, word in enumerate(packet.words):
             empty = model.pad_bytes(packet.length) if offset == last else 0
-            words.append((word, empty, packet.ptype, offset == 0, offset == last, False))
+            words.append((word, empty, packet.ptype, offset == 0, offset == last, offset == last and packet is errored))
     return words
 
 
@@ -141,8 +141,8 @@ def check(condition, message):
         raise SystemExit("gen_cases: %s" % message)
 
 
-def expect_sent(case, select=None):
-    expected = sent_words(case.stream, select)
+def expect_sent(case, select=None, errored=None):
+    expected = sent_words(case.stream, select, errored)
     check(output_words(case.decoder.data) == expected, "%s: decoded packets differ from the sent packets" % case.name)
 
 
@@ -203,11 +203,13 @@ def build_chase():
     stream.fill_to_frame(1)
     case.traffic(10 * STREAM_WORDS, largest=96)
 
-    # The tie blocks and their traffic draw from a generator of their own, so
-    # that the noise of blocks 2 to 8 does not depend on them
+    # The tie and merge blocks and their traffic draw from generators of
+    # their own, so that the noise of earlier blocks does not depend on them
     tie_rng = random.Random(12)
     case.traffic((TIE_BLOCKS[-1] + 1) * STREAM_WORDS, largest=96, rng=tie_rng)
-    frames = stream.frames(TIE_BLOCKS[-1] + 2)
+    merge_rng = random.Random(13)
+    case.traffic((MERGE_BLOCKS[-1] + 1) * STREAM_WORDS, largest=96, rng=merge_rng)
+    frames = stream.frames(MERGE_BLOCKS[-1] + 2)
 
     noise = {}
     symbols = [model.encode_frame(words) for words in frames]
@@ -215,6 +217,7 @@ def build_chase():
         for lane, deltas in model.noisy_block(symbols[block], case.rng, 2, 5, 3).items():
             noise[(block, lane)] = deltas
     noise.update(tie_noise(symbols, tie_rng))
+    noise.update(merge_noise(symbols, merge_rng))
     case.run(frames, noise=noise)
     expect_sent(case)
 
@@ -417,16 +420,168 @@ def tie_noise(symbols, rng):
     return noise
 
 
+# Merge codewords. The decoder builds its list of least reliable positions
+# four candidates a cycle, and a candidate that enters at rank j from lane c
+# of its group is written into entry j. For each rank and lane of the level 0
+# decoder, some codeword on every lane has a winner that changes when the
+# reliability written there reads one higher, so every entry of the merge is
+# checked down to its lowest bit. Noise as in the chase blocks is drawn until
+# each codeword gains a rank and lane not yet reached on its lane.
+MERGE_BLOCKS   = (20, 21, 22)
+MERGE_ATTEMPTS = 600
+MERGE_SLOTS    = tuple((rank, lane) for rank in range(5) for lane in range(4))
+
+
+def merge_step(keys, positions, group, reliability, raised):
+    # One group into the list, with the entry written at raised read one
+    # higher. Also gives the ranks and lanes written with an even key.
+    candidates = reliability[4 * group:4 * group + 4]
+    held_rank = list(range(5))
+    new_rank = []
+    for lane, key in enumerate(candidates):
+        rank = 0
+        for entry in range(5):
+            if key < keys[entry]:
+                held_rank[entry] += 1
+            else:
+                rank += 1
+        rank += sum(1 for other, key_other in enumerate(candidates)
+                    if (key_other <= key if other < lane else key_other < key))
+        new_rank.append(rank)
+    next_keys = [0] * 5
+    next_positions = [0] * 5
+    for entry in range(5):
+        if held_rank[entry] < 5:
+            next_keys[held_rank[entry]] |= keys[entry]
+            next_positions[held_rank[entry]] |= positions[entry]
+    even = []
+    for lane, key in enumerate(candidates):
+        rank = new_rank[lane]
+        if rank < 5:
+            next_keys[rank] |= key | int((rank, lane) == raised)
+            next_positions[rank] |= 4 * group + lane
+            if not key & 1:
+                even.append((rank, lane))
+    return next_keys, next_positions, even
+
+
+def merge_winner(hard, reliability, keys, positions):
+    hard_syndrome = model.syndrome(hard)
+    hard_parity = model.parity(hard)
+    best = None
+    for pattern in model.PATTERNS[:model.CHASE_PATTERNS]:
+        word = hard
+        extra = hard_syndrome
+        metric = 0
+        for index in pattern:
+            word ^= 1 << positions[index]
+            extra ^= positions[index]
+            metric += keys[index] & 15
+        if (hard_parity + len(pattern)) & 1:
+            word ^= 1 << extra
+            metric += reliability[extra]
+        elif extra != 0:
+            continue
+        if best is None or metric < best[0]:
+            best = (metric, word)
+    return best[1]
+
+
+def merge_slots(hard, reliability, wanted):
+    # The winner, and the ranks and lanes among wanted whose raised entry
+    # changes it
+    states = []
+    firsts = {}
+    keys, positions = [16] * 5, [0] * 5
+    for group in range(16):
+        states.append((keys, positions))
+        keys, positions, even = merge_step(keys, positions, group, reliability, None)
+        for slot in even:
+            firsts.setdefault(slot, group)
+    winner = merge_winner(hard, reliability, keys, positions)
+    changed = set()
+    for slot in wanted:
+        if slot not in firsts:
+            continue
+        keys, positions = states[firsts[slot]]
+        for group in range(firsts[slot], 16):
+            keys, positions, _ = merge_step(keys, positions, group, reliability, slot)
+        if merge_winner(hard, reliability, keys, positions) != winner:
+            changed.add(slot)
+    return winner, changed
+
+
+def merge_noise(symbols, rng):
+    noise = {}
+    for lane in range(LANES):
+        reached = set()
+        for block in MERGE_BLOCKS:
+            deltas = {}
+            for slot in range(CODEWORDS):
+                wanted = [entry for entry in MERGE_SLOTS if entry not in reached]
+                if not wanted:
+                    break
+                values = symbols[block][lane][slot]
+                truth = model.truth_word(values, 0)
+                best = None
+                for _ in range(MERGE_ATTEMPTS):
+                    offsets = [rng.randint(-6, 6) for _ in range(CODE_BITS)]
+                    errors = 1 + rng.randrange(3)
+                    for k in range(errors + 3 + rng.randrange(5)):
+                        position = rng.randrange(CODE_BITS)
+                        if k < errors:
+                            offsets[position] = (1 if values[position] & 1 else -1) * (33 + rng.randrange(13))
+                        else:
+                            offsets[position] = rng.choice((1, -1)) * (20 + rng.randrange(12))
+                    samples = [model.sample_of(value, offset) for value, offset in zip(values, offsets)]
+                    sliced = [model.slice_sample(sample) for sample in samples]
+                    hard = sum(int(llrs[0] < 0) << position for position, llrs in enumerate(sliced))
+                    if hard == truth:
+                        continue
+                    winner, changed = merge_slots(hard, [abs(llrs[0]) for llrs in sliced], wanted)
+                    if winner != truth or not changed or (best and len(changed) <= len(best[1])):
+                        continue
+                    if model.decode_codeword_pair(samples)[0] != values:
+                        continue
+                    best = (offsets, changed)
+                    if len(changed) >= 3:
+                        break
+                if best is None:
+                    continue
+                reached |= best[1]
+                for position, offset in enumerate(best[0]):
+                    deltas[(slot, position)] = offset
+            noise[(block, lane)] = deltas
+        check(len(reached) == len(MERGE_SLOTS),
+              "chase: merge codewords on lane %d reach %d of %d ranks and lanes" % (lane, len(reached), len(MERGE_SLOTS)))
+    return noise
+
+
 # ----------------------------------------------------------------------------
 # Codeword events
 # ----------------------------------------------------------------------------
 
 # (frame, lane, level, slot, errors)
+# Every event counter ends above 0, so that a write that clears the wrong
+# counter shows in its read. Lane 0's last codeword before the gap is
+# corrected on level 0, so that its decoder holds a corrected result and an
+# odd syndrome through the gap.
 ERROR_PLAN = (
     (2, 0, 0, 3, 1), (2, 1, 1, 5, 1), (2, 2, 0, 7, 2), (2, 3, 1, 9, 2), (2, 1, 0, 11, 3), (2, 3, 0, 2, 3),
-    (3, 0, 1, 4, 1), (3, 2, 1, 6, 2), (3, 0, 0, 12, 3), (3, 2, 0, 1, 1), (3, 3, 1, 13, 2),
+    (3, 0, 1, 4, 1), (3, 2, 1, 6, 2), (3, 0, 0, 12, 3), (3, 2, 0, 1, 1), (3, 3, 1, 13, 2), (3, 0, 0, 7, 2),
     (4, 1, 1, 8, 3), (4, 3, 0, 10, 1), (4, 0, 1, 14, 2), (4, 2, 1, 15, 3), (4, 1, 0, 0, 2),
+    (4, 0, 0, 15, 1), (4, 1, 1, 3, 2), (4, 3, 0, 5, 2),
 )
+
+# No block starts for two block times after block 4, so the lanes and their
+# decoders go idle before the counters are read
+ERROR_GAP = {5: 2 * model.BLOCK_PAIRS}
+
+# The buffer slot of the last word of a packet with a bad CRC
+CRC_ERROR_SLOT = 177
+
+# Register addresses outside the map
+UNLISTED = [0x0F, 0x20]
 
 
 def hard_errors(case, symbols, frame, lane, level, slot, errors, allowed):
@@ -452,6 +607,10 @@ def hard_errors(case, symbols, frame, lane, level, slot, errors, allowed):
     raise SystemExit("gen_cases: no error positions for %s" % ((frame, lane, level, slot, errors),))
 
 
+def buffered_words(stream):
+    return sum(len(packet.words) for packet in stream.packets if packet.kind == "data")
+
+
 def build_errors():
     case = Case("errors", 3)
     stream = case.stream
@@ -460,7 +619,20 @@ def build_errors():
     stream.fill_to_frame(5, largest=40)
     case.traffic(6 * STREAM_WORDS)
 
-    for address in range(model.REG_CW_EVENTS, model.REG_CW_EVENTS + 16):
+    # A bad CRC whose closing word lands in one chosen buffer slot
+    while True:
+        count = (CRC_ERROR_SLOT - buffered_words(stream)) % model.BUFFER_WORDS + 1
+        if count >= 2 and count <= 96:
+            break
+        case.packet(min(64, max(2, count - 2)), TYPE_VIDEO)
+    bad = stream.data(TYPE_VIDEO, 0x10, case.rng.randbytes(16 * count - 20), crc_error=True)
+
+    # Counters after a register write to another address, then two unlisted
+    # addresses, which read as 0
+    case.write(model.REG_SCRATCH, 0x0000FFFF)
+    reads = list(range(model.REG_CW_EVENTS, model.REG_CW_EVENTS + 16)) + [model.REG_REARMS, model.REG_CRC_ERRORS]
+    reads += UNLISTED
+    for address in reads:
         case.spaced_read(address, spacing=40)
     stream.fill_to_frame(12)
     case.traffic(13 * STREAM_WORDS)
@@ -476,15 +648,19 @@ def build_errors():
     noise = {}
     for frame, lane, level, slot, errors in ERROR_PLAN:
         noise.setdefault((frame, lane), {}).update(hard_errors(case, symbols, frame, lane, level, slot, errors, idle_body))
-    case.run(frames, noise=noise)
-    expect_sent(case)
+    case.run(frames, noise=noise, gaps=ERROR_GAP)
+    expect_sent(case, errored=bad)
 
-    counts = {address: 0 for address in range(model.REG_CW_EVENTS, model.REG_CW_EVENTS + 16)}
+    # Idle packets that a miscorrected codeword reaches fail their CRC too
+    counts = {address: 0 for address in reads}
     for frame, lane, level, slot, errors in ERROR_PLAN:
         counts[model.event_address(lane, level, False)] += 1
         if errors == 2:
             counts[model.event_address(lane, level, True)] += 1
-    expect_replies(case, sorted(counts.items()))
+    counts[model.REG_CRC_ERRORS] = case.decoder.counters[model.REG_CRC_ERRORS]
+    check(all(counts[address] > 0 for address in reads[:16]), "errors: an event counter stays at 0")
+    check(counts[model.REG_CRC_ERRORS] > 0, "errors: no CRC error")
+    expect_replies(case, [(address, counts[address]) for address in reads])
     return case
 
 

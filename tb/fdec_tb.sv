@@ -47,6 +47,8 @@ module fdec_tb;
   localparam int RECOVERY_CYCLES      = 6 * BLOCK_CYCLES;
   localparam int SYM_RESET_SETTLE     = 16;
   localparam int SYM_RESET_STOP       = 3;
+  localparam int SYM_GLITCH_EDGE      = RX_START_EDGE - 8;
+  localparam int SYM_GLITCH_PAUSE     = 24;
 
   // Checks
   localparam int  PKT_RESET_SETTLE_EDGES = 3;
@@ -189,6 +191,7 @@ module fdec_tb;
   int sym_reset_cycles = 0;
   int pkt_rise_edge    = -1;
   bit pkt_period_known = 1'b0;
+  int clock_pause_end  = -1;
 
   // Ready policy
   bit          ready_next    = 1'b1;
@@ -294,13 +297,15 @@ module fdec_tb;
       ready_pending = 1'b0;
     end
 
-    // Clocks stop low in the clk_sym reset
+    // Clocks stop low in the clk_sym reset, and pause after a glitch on it
     if (!rst_sym_n) begin
       sym_reset_cycles++;
       pkt_period_known = 1'b0;
     end else begin
       sym_reset_cycles = 0;
     end
+    if (sym_edge < clock_pause_end)
+      pkt_period_known = 1'b0;
     if (sym_reset_cycles > SYM_RESET_SETTLE)
       quiet_until_word = 1'b1;
     if (checking && sym_reset_cycles > SYM_RESET_SETTLE) begin
@@ -951,6 +956,19 @@ module fdec_tb;
           fail($sformatf("start fault %0d lost no packet", w));
   endtask
 
+  // A glitch on rst_sym_n, far shorter than the reset that the specification
+  // asks for, before the first block. It resets every domain and pauses the
+  // clocks, and each clock pulse around the pause must still be whole.
+  task automatic glitch_sym_reset();
+    wait_edge(SYM_GLITCH_EDGE);
+    clock_pause_end = SYM_GLITCH_EDGE + SYM_GLITCH_PAUSE;
+    #(period_ns / 4.0);
+    rst_sym_n = 1'b0;
+    #(period_ns / 8.0);
+    rst_sym_n = 1'b1;
+    $display("bench: glitch on rst_sym_n at clk_sym cycle %0d", sym_edge);
+  endtask
+
   // ==========================================================================
   // Soft noise added by the bench
   // ==========================================================================
@@ -1376,7 +1394,10 @@ module fdec_tb;
     checking = 1'b1;
 
     case (test_name)
-      "reset_sym": run_disruptions(RESET_SYM);
+      "reset_sym": begin
+        glitch_sym_reset();
+        run_disruptions(RESET_SYM);
+      end
       "reset_dec": run_disruptions(RESET_DEC);
       "reset_pkt": run_disruptions(RESET_PKT);
       "starts":    run_disruptions(START_MISSING);

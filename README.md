@@ -101,16 +101,19 @@ Open:
 - `make ci` takes longer than its aim of 20 minutes: 24 minutes on a clean
   clone of baeb912 while two sign-off runs shared the machine, and 25
   minutes on one of b041cb9 with the machine otherwise idle.
-- The two surviving lane mutants cannot change an output, by the reasoning
-  in the commit that added tie codewords to the chase case; the top's three
-  survivors and the five control survivors of each level are listed in the
-  sign-off reports.
+- Each of the 15 mutants that survived the sign-off of a4cc9c4 has a verdict
+  in the verification plan (Surviving Mutants). The bench now kills eight,
+  and five are argued there to be unable to change an output. Two are not
+  killed. The top's mutant on the reset of pkt_phase acts only from a
+  power-up state out of step with the divider, which the RTL runs never
+  start from, and the lane's mutant on the reset of decide changes only lane
+  words that the top ignores.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
-| `doc/` | Specification, interface (ports, registers, collisions), floorplan and clocking, design review, integration notes |
+| `doc/` | Specification, interface (ports, registers, collisions), floorplan and clocking, design review, verification plan, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Bit-exact reference model and the generator of `tests/cases/` |
