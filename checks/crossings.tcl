@@ -259,7 +259,8 @@ foreach lane $lanes {
 
 # Every register that drives a root register's data or clear, and every
 # register input that a root register drives, must be at the end of a path
-# found above, unless both ends are at the root. Scan inputs are left out.
+# found above, unless both ends are at the root. Scan inputs, and cells
+# without a clock such as antenna diodes, are left out.
 set root_inputs {}
 set root_outputs {}
 foreach name $root_registers {
@@ -273,14 +274,23 @@ foreach name $root_registers {
         }
     }
 }
+proc clocked_cell {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach pin [cone_startpoints $root_inputs] {
-    if {[get_property $pin is_port]} continue
+    if {[get_property $pin is_port] || ![clocked_cell $pin]} continue
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {$cell in $root_registers || [dict exists $root_seen $cell]} continue
     error "crossings: [get_full_name $pin] reaches the root, but no timed path from it was found"
 }
 foreach pin [cone_endpoints $root_outputs] {
     if {[get_property $pin is_port] || [get_property $pin is_register_clock] || [get_name $pin] eq "SCD"} continue
+    if {![clocked_cell $pin]} continue
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {$cell in $root_registers || [dict exists $root_seen [get_full_name $pin]]} continue
     error "crossings: the root reaches [get_full_name $pin], but no timed path to it was found"

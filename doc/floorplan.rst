@@ -80,10 +80,12 @@ u_lane2        12.48, 1,209.60        1,182.72, 2,381.40     Lane 2, south-east 
 u_lane0        1,207.68, 1,209.60     2,377.92, 2,381.40     Lane 0, south edge along the notch
 u_lane1        2,402.88, 1,209.60     3,573.12, 2,381.40     Lane 1, south edge along the notch
 Top band       12.48, 2,407.86        3,573.12, 2,823.66     Packet logic, registers and the four buffer SRAMs
-West margin    1,182.72, 11.34        1,200.48, 1,209.60     Rows for the port buffers of lanes 2 and 3, the
-                                                             clock root and the corner pins
-North margin   1,200.48, 1,190.70     3,573.12, 1,209.60     Rows for the port buffers of lanes 0 and 1 and the
-                                                             scan ports
+West margin    1,182.72, 11.34        1,200.48, 1,209.60     Rows for the port buffers of lanes 2 and 3 and of
+                                                             the corner pins
+North margin   1,200.48, 1,190.70     3,573.12, 1,209.60     Rows for the port buffers of lanes 0 and 1, the
+                                                             scan ports and the shared clock trunk
+Clock root     2,380.32, 1,750.14     2,400.48, 1,829.52     21 rows of the channel between u_lane0 and
+                                                             u_lane1, kept free until the clock trees
 Channels                                                     24.96 um across, 26.46 um upright
 Notch          1,202.88, 0            3,585.60, 1,189.44     Outside the outline, left to the equalizer
 =============  =====================  =====================  ==================================================
@@ -96,12 +98,14 @@ carries the bridges between the supply pins of the two lanes. The channel
 between ``u_lane0`` and ``u_lane1`` and the channel beneath the band have
 rows.
 
-The clock root, the divider and the reset synchronizers are placed at the
-inner corner: the root in the west margin beside the ``clk_sym`` pin, about
-65 um south of the corner, and the synchronizers in the rows around the
-corner. The retiming register of each lane reset and its ``scan_mode`` gate
-are top cells, placed beside the reset pins of that lane, because the lane
-has no ``scan_mode`` port.
+The clock root (the scan multiplexers, the divider and its control
+registers) stands in its own site in the channel between ``u_lane0`` and
+``u_lane1``, 1.86 mm or less from the clock pins of every lane (section 6.1).
+A placement blockage keeps the site free until the clock trees. The reset
+synchronizers are placed in the rows around the inner corner. The retiming
+register of each lane reset and its ``scan_mode`` gate are top cells, placed
+beside the reset pins of that lane, because the lane has no ``scan_mode``
+port.
 
 The 38 output nets of ``u_lane3`` (``out_valid``, ``out_start``,
 ``out_data``, ``sts_corrected`` and ``sts_double``) take no repeaters, and
@@ -145,8 +149,8 @@ The pins of ``fdec_lane`` are placed as shown below, at least 2 um apart.
 The samples enter at the south-east corner, next to the slicer and the write
 logic. All other pins are on the north edge, which faces the top band for
 lanes 0 to 2. The clocks, resets and ``pkt_phase`` sit at its east end,
-which lies next to the inner corner for ``u_lane3`` and next to the tap point
-of the clock trunk for ``u_lane2`` (section 6). The pins of
+which lies next to the inner corner for ``u_lane3`` and next to the channel
+beneath the band for the other lanes (section 6). The pins of
 ``u_lane3`` face the channel under ``u_lane2``, and its output and
 configuration nets reach the band on TopMetal1 over ``u_lane2`` (section 5).
 
@@ -233,132 +237,178 @@ chains between the inner corner and the regions.
 -------------
 
 The three functional clocks are balanced as one family, because all
-crossings among them are single-cycle paths of the faster clock. The clock
-root is at the inner corner. ``clk_sym`` passes its scan multiplexer there
-and clocks the divider, and each divided clock is taken from its divider
-register through a clock buffer and its own scan multiplexer, also at the
-root. The ``clk_sym`` branch passes a delay equal to the clock-to-output of
-the divider, so that all three clocks leave the root together.
+crossings among them are single-cycle paths of the faster clock. The skew of
+a crossing grows with the clock path that its launch and capture do not
+share. The clock root is therefore placed where the unshared paths to the
+farthest lane clock pins are shortest, and the path from the ``clk_sym`` pin
+to the root is one trunk, common to every clock and region.
 
-A trunk on TopMetal1 runs north from the root in the channel between
-``u_lane2`` and ``u_lane0`` to a tap point in the channel beneath the band,
-next to the clock pins of ``u_lane2``. A trunk on Metal5 runs from the tap
-point east to ``u_lane0`` and ``u_lane1``, and ``u_lane3`` takes its clocks
-beside the root. The tree of the band is fed from the tap point. All trunks
-are routed with a non-default rule of double width and double spacing, except
-that TopMetal1 keeps its minimum width of 1.64 um with double spacing.
+The root stands in a site of 21 rows (x 2,380.32 to 2,400.48, y 1,750.14 to
+1,829.52) in the channel between ``u_lane0`` and ``u_lane1``, which a
+placement blockage keeps free until the clock trees. Every route from it runs
+over rows, so each trunk can be buffered along its length, while the channel
+between ``u_lane2`` and ``u_lane0`` has none (section 2). From the site the
+clock pins of ``u_lane2`` and ``u_lane3`` are 1.86 and 1.85 mm away, those of
+``u_lane1`` 1.76 mm and those of ``u_lane0`` 0.67 mm.
 
-The trunk lengths to the lane clock pins are shown below. ``u_lane1`` sets the
-trunk delay, and the shorter branches are delayed to match it.
+The root holds the three scan multiplexers, both divider registers, the
+divided clocks' buffers, the counter's gates, the divider's reset gate and
+the branch buffers. They are placed row by row, each divider register in the
+row between its clock buffer and multiplexer and the ``clk_sym``
+multiplexer. Only the two divider registers are clocked on the output net of
+the ``clk_sym`` multiplexer, ahead of the ``clk_sym`` branch. The divider's
+control registers (``u_clocks.u_run_sync`` and ``u_clocks.settle_delay``)
+are clocked from the balanced ``clk_sym`` tree among the top's other
+``clk_sym`` registers, so the root's only outputs are the divided clocks.
+Its only inputs from balanced registers are the divider's enable and clear,
+which launch a whole insertion delay after the root's edge and are captured
+at its next edge, so that setup and recovery time that skew in full and
+hold and removal gain it. With the control registers at the root tap, the
+port budgets of the top, which count from the mean clock arrival at its own
+registers, were pulled 1.6 ns early (record top_clock_root).
 
-==============  ==============================================================  ============
-Clock pins of   Route from the root                                             Length (um)
-==============  ==============================================================  ============
-u_lane3         Beside the root, across the channel between u_lane3 and         65
-                u_lane2
-u_lane2         North up the channel between u_lane2 and u_lane0 to the tap     1,235
-                point
-u_lane0         To the tap point, then east beneath the band                    2,350
-u_lane1         To the tap point, then east past u_lane0                        3,545
-Top band        To the tap point, then to the farthest register at the          up to 3,925
-                north-east corner of the band
-==============  ==============================================================  ============
+The trunks are listed below with their lengths along the channels from the
+root.
 
-The lane is hardened first, and its internal latency from the clock pins to
-its registers and SRAM clock pins is then fixed. Both lane clock pins have the
-same internal latency, because the deinterleaver crosses between them inside
-the lane. The tree of the top is built to that latency. All lane clock pins
-receive their edge at the same time, and the registers of the top are balanced
-to that arrival plus the internal latency of the lane.
+============================  ======================================================  ===========  ================
+Trunk                         Route                                                   Length (um)  Shared by
+============================  ======================================================  ===========  ================
+clk_sym pin to the root       Buffer beside the pin, east along the north margin      1,870        Every clock and
+                              of the notch, north up the u_lane0/u_lane1 channel                   region
+u_lane3 clock pins            South to the north margin, west along it to the         1,850        One clock
+                              u_lane3/u_lane2 channel
+u_lane2 clock pins            North to the channel beneath the band, west along it    1,860        One clock
+u_lane1 clock pins            North to the channel beneath the band, east along it    1,760        One clock
+u_lane0 clock pins            North to the channel beneath the band                   670          One clock
+Band                          North into the band, then west and east along it        up to 3,410  clk_pkt
+============================  ======================================================  ===========  ================
 
-``clk_pkt_out`` is driven by its own branch from the ``clk_pkt`` root to its
-pin in the central gap of the north edge, about 2,165 um of trunk. In shift
-the port carries scan_clk as data, with its budget counted from the mean
-clock arrival at the registers, so the branch is delayed until the forwarded
-edge leaves about when the band's registers are clocked (section 6.3). The
-output bus keeps its hold margin at the receiver against the minimum output
-delay of 0 ns, because its data leaves output registers of the band.
+The ``clk_sym`` and ``scan_clk`` trunks each take a ``sg13g2_buf_16`` beside
+the pin and one at each of four points: x 1,600, 2,000 and 2,390 on the
+north margin (y 1,200), and y 1,500 in the channel. These repeaters are
+placed before the trees and are kept from repair. Each clock leaves the root
+through a ``sg13g2_buf_16`` branch buffer, and the tree builder builds the
+trees from the branches with ``sg13g2_buf_8``, ``sg13g2_buf_16``,
+``sg13g2_inv_8`` and ``sg13g2_inv_16``. The lane clock pins are sinks that
+carry the lane's own latency. Trunks are routed with a non-default rule of
+double width and double spacing, except that TopMetal1 keeps its minimum
+width of 1.64 um with double spacing.
+
+The ``clk_sym`` branch passes a chain of ``sg13g2_buf_4`` equal to the
+divider register, the divided clock's buffer and its multiplexer, so that
+the three clocks leave the root together. The earlier trees then take
+buffers at their roots until the mean latencies of the three lie within
+half a buffer.
+
+The scan chains' lockup latches and the buffer of ``clk_pkt_out`` are kept
+off the trees while they are built, since they stand far from the root and
+would load a branch with their wire. Each latch is then hung on the nearest
+leaf net of its tree. ``clk_pkt_out`` is taken from the leaf net of the
+band's tree nearest its pin, so that the forwarded edge follows the band's
+registers at both corners. In shift the port carries ``scan_clk`` as data,
+with its budget counted from the mean clock arrival at the registers, and
+the forwarded clock takes inverter pairs until its hold is met there. Each
+pair takes as much from the output bus's hold in func, whose data leaves the
+band's registers at about the same time, so the bus keeps its hold through
+the delay gates of hold repair.
+
+In shift, ``scan_clk`` runs along the ``clk_sym`` trunk to the root and
+enters all three multiplexers there. The ``clk_sym`` branch keeps its
+divider delay, and the scan inputs of the ``clk_dec`` and ``clk_pkt``
+multiplexers take buffer chains where the three trees would otherwise arrive
+apart. The root registers run together inside the ``clk_sym`` part of scan
+chain 16, behind its first register, so that the chain enters the root tap
+once and leaves it once. Only the link out of the root needs hold delay.
 
 6.2 Insertion and Skew Budget
 -----------------------------
 
-The budget at the slow corner is shown below.
+Setup and hold are timed with a 5% OCV derate. In a setup check of a
+crossing the launch clock path is taken 5% slow and the capture path 5%
+fast. On the parts of the two paths that are not shared, each of about the
+same nominal delay d, this opens a skew of 0.1 d, while the shared part is
+credited back by common path pessimism removal. The skew of a crossing is
+therefore 0.1 d plus the physical skew between its two groups of sinks.
 
-==============================================================================================  ============
-Item                                                                                            Budget
-==============================================================================================  ============
-clk_sym pin to the lane clock pins, through the scan multiplexer or divider and the top trunks  1.3 ns
-Lane clock pins to the registers and SRAM clock pins of the lane                                1.2 ns
-clk_sym pin to any register or SRAM clock pin in any region (limit 5.1 ns)                      2.5 ns
-Path shared by all regions and clocks (pin and scan multiplexer, up to the divider)             about 0.2 ns
-Skew from the 5% OCV derate on about 2.3 ns of unshared path                                    0.23 ns
-Physical skew inside a lane                                                                     0.1 ns
-Physical skew between the clock pins of the four lanes                                          0.1 ns
-Physical skew of the tree of the top against the lanes                                          0.1 ns
-Skew on the worst crossing, lane register to top register (limit 0.6 ns)                        0.53 ns
-==============================================================================================  ============
+The band is budgeted by its levels, not by its length, because every level
+of its tree branches. About nine branching levels of 0.12 to 0.16 ns serve
+its 3,604 sinks, so the band's path after the root is about 2.2 ns and sets
+the insertion. The lanes are matched to it.
 
-Setup and hold are timed with a 5% OCV derate. In a setup check of a crossing
-the launch clock path is taken 5% slow and the capture path 5% fast. On the
-parts of the two paths that are not shared, each of about the same delay d,
-this opens a skew of 0.05 d + 0.05 d = 0.1 d, while the shared part is
-credited back by common path pessimism removal. Every nanosecond of unshared
-insertion therefore costs 0.1 ns of skew, and insertion is kept short. The
-paths of different regions and of different clocks share only about 0.2 ns of
-the 2.5 ns insertion, which leaves 0.23 ns of skew from OCV. With 0.1 ns of
-physical skew in each of the three trees that a crossing from a lane to the
-top passes through, the worst crossing is budgeted at 0.53 ns, 0.07 ns under
-the limit.
+The budget at the slow corner is shown below, with late arrivals and the
+derate included, along the path to the farthest lane registers.
 
-At the fast corner all delays are shorter and the OCV part shrinks with it.
-Same-edge hold on the crossings is the concern there. The delay that matches
-the divider on the ``clk_sym`` branch does not track the divider precisely
-across corners, and each crossing path must exceed the remaining skew and the
-hold uncertainty of 50 ps. Hold buffers are added where it does not.
+=======================================================================  ============
+Item                                                                     Budget
+=======================================================================  ============
+clk_sym pin to the clk_sym multiplexer output, shared by all             0.76 ns
+Divider register, buffer and multiplexer (clk_sym: matching delay)       0.78 ns
+Branch buffer and root delay                                             0.12 ns
+Trunk to the farthest lane clock pins, balance to the band included      0.91 ns
+Lane clock pins to the registers and SRAM clock pins (late)              1.16 ns
+clk_sym pin to any register or SRAM clock pin (limit 5.1 ns)             3.73 ns
+Unshared path, late (nominal)                                            2.97 (2.83) ns
+Skew from the 5% OCV derate, 0.1 of the nominal unshared path            0.28 ns
+Physical skew inside a lane or the band                                  0.10 ns
+Mean latencies of the regions, largest difference                        0.07 ns
+Physical skew on the worst crossing, half of each spread and the offset  0.17 ns
+Reserve for routing and extraction                                       0.05 ns
+Skew on the worst crossing or domain (aim 0.55 ns, limit 0.6 ns)         0.50 ns
+=======================================================================  ============
+
+The shared trunk lengthens the insertion but adds no skew. The balance of
+the regions is quantized by the step of one ``sg13g2_buf_4`` at a lane pin,
+about 0.14 ns, so the region means lie up to 0.07 ns apart.
+
+At the fast corner the unshared path is about 1.2 ns, so the skew from OCV
+is about 0.12 ns. Same-edge hold on the crossings needs each path to exceed
+that skew and the hold uncertainty of 50 ps. The ``clk_sym`` matching chain
+keeps 0.418 of its slow delay at the fast corner and the divider 0.383, so
+``clk_sym`` arrives about 0.03 ns after the divided clocks there. Hold
+buffers are added where a crossing falls short.
 
 6.3 As Built
 ------------
 
-The tree builder makes the trees of the top from the root's three branches,
-with the lane clock pins as sinks that carry the lane's own latency. The
-trunks of section 6.1 are its upper levels, held to Metal5 and TopMetal1
-with the non-default rule, and not hand-placed routes. On
-routed wires the band's leaf nets came out slower than the paths to the lane
-pins, so the routed top is balanced again on extracted parasitics. Each lane
-clock pin and the top's own clk_sym and clk_dec registers take a chain of
-buffers of about 0.13 ns each until their mean latency lies within half a
-buffer of the band's clk_pkt registers. Leaf nets of the top more than
-0.08 ns early then take one small buffer.
-
-In shift, scan_clk enters the clk_dec and clk_pkt multiplexers directly,
-while the clk_sym branch keeps its divider delay. The scan inputs of those
-two multiplexers take buffer chains until the three trees arrive together in
-shift as they do in func. The forwarded clock's branch takes inverter pairs,
-which keep its high and low phases even, until its shift hold is met at both
-corners.
+The root, the shared trunks and the branches are placed by the clock tree
+stage as section 6.1 describes. On routed wires the band's leaf nets come
+out slower against the lanes than the estimates from placement, by 0.26 and
+0.27 ns in two runs, so the band is matched 0.27 ns early at the tree. The
+routed top is then balanced again on extracted parasitics. Every lane clock
+pin, the top's own ``clk_sym`` and ``clk_dec`` registers and the ``clk_pkt``
+branch are matched to the latest of them, each early group taking a chain
+of buffers of 0.14 ns, the step measured in front of a lane clock pin, and
+leaf nets of the top more than 0.08 ns early take one small buffer.
 
 The measured values at the slow corner are compared with the budget below.
-They come from the crossing report of ``make checks`` on the routed lane and
-top, which gives launch and capture latency, early and late, for every
-crossing and region at both corners.
+They come from the crossing report of ``make check-crossings`` on the routed
+lane and top, with extracted parasitics.
 
 =================================================================  ============  ===================
 Item                                                               Budget        Measured
 =================================================================  ============  ===================
-clk_sym pin to the lane clock pins, func                           1.3 ns        about 3.0 ns
-Lane clock pins to the registers and SRAM clock pins of the lane   1.2 ns        about 1.0 ns
-clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    2.5 ns        4.35 ns
-Skew of each clock across the regions (limit 0.6 ns)                             up to 0.594 ns
-Worst crossing, setup or hold skew (limit 0.6 ns)                  0.53 ns       0.594 ns
+clk_sym pin to the divider registers, shared by all                0.76 ns       0.93 ns
+Divider register, buffer and multiplexer                           0.78 ns       about 0.8 ns
+clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    3.73 ns       4.283 ns
+Skew of each clock across the regions (limit 0.6 ns)                             up to 0.505 ns
+Worst crossing, setup or hold skew (limit 0.6 ns)                  0.50 ns       0.521 ns
 =================================================================  ============  ===================
 
-The insertion delay is well above the plan. The root alone takes about
-1.4 ns for the divided clocks (the clk_sym multiplexer, the divider register,
-its buffer and the divided clock's multiplexer), and the distribution to the
-lane pins, the balance chains included, about 1.6 ns more. The skew limit
-is met, but with little margin, because the OCV part grows with the
-unshared insertion. A run with hand-placed trunks to the lane pins was
-slower than the tree builder's tree and was dropped.
+The shared part is longer than budgeted and is credited back as 0.089 ns of
+pessimism removal. The divided clocks meet their budget. The insertion is
+0.55 ns over the budget, most of it in the band's routed leaf nets and the
+balance chains that follow them, but the worst skew is within 0.02 ns of
+it: 0.505 ns for ``clk_dec`` across the regions, and 0.521 ns on the worst
+crossing, from ``clk_sym`` to ``clk_dec`` inside ``u_lane2``, whose
+``clk_dec`` pin took one balance buffer for 0.089 ns. At the fast corner the
+worst skew is 0.200 ns (``clk_sym`` across the regions) and the worst
+crossing 0.211 ns, with 1.749 ns of insertion.
+
+The forwarded clock takes six inverter pairs, and its hold in shift is
+0.236 ns at the fast corner in the ECO's own session. The output bus keeps
+its hold in func through the delay gates of hold repair, which counts
+0.25 ns of hold uncertainty on ``clk_pkt_out``, 0.2 ns above the
+constraints', for the pairs that follow it.
 
 7. Static IR Drop
 =================

@@ -18,47 +18,122 @@ set_wire_rc -clock -layer $trunk_bottom
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Root at the inner corner
+# Root in the u_lane0/u_lane1 channel
 # ----------------------------------------------------------------------------
 
-# The scan muxes, the divider registers and the buffers of the divided
-# clocks stand together in the notch margin beside the clk_sym pin, just
-# south of the inner corner. Placement had put the divided clocks' buffers
-# beneath the band, 1.2 mm from their registers, and the divided clocks left
-# the root up to 1.2 ns later than with all of them at the corner. In the
-# channel crossing itself the root's cells spread along the rows and took
-# the tracks that the lane 2 samples need to enter their channel.
-set root_x [expr {$column_ux + $notch_rows_x / 2}]
-set root_y $pins_corner_top
-foreach name $root_cells {
-    set inst [$block findInst $name]
-    $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
-    $inst setPlacementStatus PLACED
+# The scan muxes, the divider and the buffers of the divided clocks stand
+# together in the root site, row by row above three rows left for the branch
+# and delay buffers. Each divider register stands beside its clock buffer and
+# mux, since 64 to 72 um of wire on a divider output cost up to 0.36 ns. The
+# counter's gates, the divider's reset gate and the registers' tie cells
+# come along, so that the counter's nets stay inside the site. The control
+# registers stay where placement put them, on a leaf of the balanced clk_sym
+# tree among the top's other clk_sym registers: in the site they formed a
+# leaf of their own that arrived 0.15 ns after the rest.
+lassign $root_site site_lx site_ly site_ux site_uy
+set root_x [expr {($site_lx + $site_ux) / 2}]
+set root_y [expr {($site_ly + $site_uy) / 2}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[ord::dbu_to_microns [$box xMin]] == $site_lx && [ord::dbu_to_microns [$box yMin]] == $site_ly} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+set root_names [root_registers]
+
+set divider_inputs [lmap name $divider_cells { get_full_name [get_pins $name/D] }]
+set root_logic {}
+foreach cell [fanin_cells [get_pins $divider_inputs]] {
+    set name [get_full_name $cell]
+    if {$name in $root_names || [[[$block findInst $name] getMaster] isSequential]} continue
+    lappend root_logic $name
+}
+foreach name $root_names {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/RESET_B]] \
+        -filter "direction == output"]]
+    if {[llength $driver] && [get_full_name $driver] ni $root_logic} { lappend root_logic [get_full_name $driver] }
+}
+
+set site_rows [list \
+    {u_clocks.u_pkt_out_buf.u_cell} \
+    {u_clocks.u_pkt_buf.u_cell u_clocks.u_pkt_mux.u_cell} \
+    {u_clocks.pkt_level$_DFFE_PP0P_} \
+    {u_clocks.u_sym_mux.u_cell} \
+    {u_clocks.dec_level$_DFFE_PP0P_} \
+    {u_clocks.u_dec_buf.u_cell u_clocks.u_dec_mux.u_cell}]
+foreach name $root_names {
+    if {$name ni $divider_cells} { lappend site_rows [list $name] }
+}
+lappend site_rows $root_logic
+
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_row 3
+foreach row $site_rows {
+    set x $site_lx
+    foreach name $row {
+        set inst [$block findInst $name]
+        if {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] > $site_ux} {
+            set x $site_lx
+            incr site_row
+        }
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$site_ly + $site_row * $row_height}]]
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+    }
+    incr site_row
 }
 detailed_placement
-foreach name $root_cells {
+foreach name [concat $root_cells $root_names $root_logic] {
     [$block findInst $name] setPlacementStatus LOCKED
 }
 estimate_parasitics -placement
 
 # The divider registers' outputs are clocks. Their other loads, the counter
-# and the next register of the scan chain, take a buffer of their own, so
-# that hold repair can pad those paths, and the clock nets stay light.
+# and the next register of the scan chain, take a buffer of their own beside
+# the register, so that hold repair can pad those paths, and the clock nets
+# stay light.
 foreach name $divider_cells {
     set net [get_nets -of_objects [get_pins $name/Q]]
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         if {[get_full_name [get_cells -of_objects $pin]] ni $root_cells} { lappend loads $pin }
     }
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name divider_data -net_name divider_data
+    lassign [[$block findInst $name] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name divider_data -net_name divider_data \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+detailed_placement
+estimate_parasitics -placement
 
-# Port buffering passed over scan_clk, which func holds by case analysis.
-# It takes a buffer beside its pin ahead of the scan clock muxes.
-set scan_clk_net [get_nets -of_objects [get_ports scan_clk]]
-set scan_clk_pin [[$block findBTerm scan_clk] getBBox]
-insert_buffer -buffer_cell sg13g2_buf_4 -net $scan_clk_net -buffer_name scan_clk_port -net_name scan_clk_port \
-    -location [list [ord::dbu_to_microns [$scan_clk_pin xCenter]] [ord::dbu_to_microns [$scan_clk_pin yCenter]]]
+# ----------------------------------------------------------------------------
+# Shared trunk
+# ----------------------------------------------------------------------------
+
+# clk_sym and scan_clk run side by side from their pins to the root, each
+# through a buffer beside its pin and a repeater at each trunk point. Port
+# buffering passed over both, since one is a clock and func holds the other
+# by case analysis. The repeaters are kept from repair, and the nets between
+# them take the trunk rule with the trees' upper levels.
+set trunk_loads {
+    clk_sym  {u_clocks.u_sym_mux.u_cell/A0}
+    scan_clk {u_clocks.u_sym_mux.u_cell/A1 u_clocks.u_dec_mux.u_cell/A1 u_clocks.u_pkt_mux.u_cell/A1}
+}
+set trunk_nets {}
+dict for {port loads} $trunk_loads {
+    set pin [[$block findBTerm $port] getBBox]
+    set points [concat [list [list [ord::dbu_to_microns [$pin xCenter]] [ord::dbu_to_microns [$pin yCenter]]]] \
+        $trunk_points]
+    foreach point $points {
+        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $loads] \
+            -buffer_name ${port}_trunk -net_name ${port}_trunk -location $point]
+        set_dont_touch $buffer
+        set net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+        $net setSigType CLOCK
+        lappend trunk_nets [$net getName]
+    }
+}
+set_dont_touch [get_nets $trunk_nets]
 detailed_placement
 estimate_parasitics -placement
 
@@ -81,7 +156,22 @@ proc split_branch {mux_pin name keep} {
     return [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
 }
 
-set sym_tree [split_branch u_clocks.u_sym_mux.u_cell/X clk_sym $divider_cells]
+# The scan chains' lockup latches stand where the chains pass from one
+# domain to the next, far from the root. They are taken off their clock
+# while the trees are built, since on a branch net they would load it with
+# their wire, and are hung on the nearest leaf of their tree after.
+set lockups {}
+dict for {clock mux} {clk_sym u_clocks.u_sym_mux.u_cell clk_dec u_clocks.u_dec_mux.u_cell clk_pkt u_clocks.u_pkt_mux.u_cell} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $mux/X]] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq $lockup_cell} { lappend lockups [get_full_name $cell] $clock }
+    }
+}
+foreach {name clock} $lockups {
+    [[$block findInst $name] findITerm GATE_N] disconnect
+}
+
+set sym_tree [split_branch u_clocks.u_sym_mux.u_cell/X clk_sym $root_names]
 set dec_tree [split_branch u_clocks.u_dec_mux.u_cell/X clk_dec {}]
 set pkt_tree [split_branch u_clocks.u_pkt_mux.u_cell/X clk_pkt {u_clocks.u_pkt_out_buf.u_cell}]
 detailed_placement
@@ -148,6 +238,73 @@ clock_tree_synthesis \
     {*}[tree_options $tree_skew 1]
 
 # ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# clk_pkt_out is taken from the leaf net of the band's tree nearest its pin,
+# so that the forwarded edge follows the band's registers at both corners.
+# Taken at the root, 1.44 mm from the pin, it left about 2 ns before the
+# registers were clocked. The inverter pairs that shift hold at the port then
+# needed made it later than the bus data in func, whose hold failed by
+# 0.29 ns. A leaf net is rising at its registers, so its polarity is right,
+# and one with room under the fanout limit of 8 is taken. The buffer stands
+# at the root while the trees are built, so that the clk_pkt branch is not
+# timed with the wire to the pin.
+proc tree_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} {
+            set leaves [lsort -unique [concat $leaves [list $net]]]
+        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[tree_leaves [$output getNet]]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {tree x y} {
+    set leaf ""
+    set nearest 1e12
+    foreach net [tree_leaves [[ord::get_db_block] findNet $tree]] {
+        if {[llength [$net getITerms]] > 8} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set leaf $net
+        }
+    }
+    return $leaf
+}
+
+set forwarded [$block findInst u_clocks.u_pkt_out_buf.u_cell]
+set port_box [[$block findBTerm clk_pkt_out] getBBox]
+set leaf [nearest_leaf $pkt_tree [$port_box xCenter] [$port_box yCenter]]
+set input [$forwarded findITerm A]
+$input disconnect
+$input connect $leaf
+$forwarded setLocation {*}[[[$leaf getFirstOutput] getInst] getLocation]
+detailed_placement
+estimate_parasitics -placement
+puts "forwarded clock: from [$leaf getName]"
+
+# Lockup latches onto their trees
+set tree_roots [dict create clk_sym $sym_tree clk_dec $dec_tree clk_pkt $pkt_tree]
+foreach {name clock} $lockups {
+    set latch [$block findInst $name]
+    set leaf [nearest_leaf [dict get $tree_roots $clock] {*}[$latch getLocation]]
+    [$latch findITerm GATE_N] connect $leaf
+    puts "lockup latch $name: on [$leaf getName]"
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 
@@ -212,13 +369,20 @@ foreach gate [get_cells -filter "ref_name == $clock_gate_cell" *] {
 # Each tree is balanced to the lanes' clock pins plus the lanes' own
 # latency, but the three trees end apart. The earlier trees get buffers at
 # their roots until each mean arrival at the slow corner is within half a
-# buffer of the latest.
+# buffer of the latest. Routed, the band's leaf nets came out 0.26 and
+# 0.27 ns slower against the lanes than these estimates in two runs, and
+# every lane pin then took two or three balance buffers. The band is
+# therefore matched that much early.
+set routed_offset [dict create clk_sym 0.0 clk_dec 0.0 clk_pkt 0.27]
+proc matched_latency {clock} {
+    expr {[mean_clock_latency $clock slow] + [dict get $::routed_offset $clock]}
+}
 set trees [dict create clk_sym $sym_tree clk_dec $dec_tree clk_pkt $pkt_tree]
 set latest 0.0
-dict for {clock net} $trees { set latest [expr {max($latest, [mean_clock_latency $clock slow])}] }
+dict for {clock net} $trees { set latest [expr {max($latest, [matched_latency $clock])}] }
 dict for {clock net} $trees {
     set count 0
-    while {$latest - [mean_clock_latency $clock slow] > $match_step / 2} {
+    while {$latest - [matched_latency $clock] > $match_step / 2} {
         dict set trees $clock [delay_tree [dict get $trees $clock]]
         incr count
     }

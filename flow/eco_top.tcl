@@ -11,6 +11,7 @@ source $::env(ECO_HOOKS)
 source flow/clock_edits.tcl
 
 read_db $build/9_detail_route.odb
+set root_names [root_registers]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -60,7 +61,7 @@ proc top_sinks {clock} {
     set found {}
     foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_full_name $cell] in $::divider_cells} continue
+        if {[get_full_name $cell] in $::root_names} continue
         if {[[[$::block findInst [get_full_name $cell]] getMaster] isBlock] &&
             [get_property $cell ref_name] ne $::sram} continue
         lappend found [get_full_name $pin]
@@ -88,7 +89,8 @@ proc sink_groups {} {
 }
 
 proc report_groups {title reference groups} {
-    puts "clock balance $title: clk_pkt registers at [format %.3f $reference] ns"
+    puts "clock balance $title: reference [format %.3f $reference] ns,\
+        clk_pkt registers at [format %.3f [mean_clock_latency clk_pkt slow]] ns"
     dict for {name group} $groups {
         lassign $group clock pins latency
         puts [format "clock_group %-16s %-8s %5d %7.3f %+7.3f" $name $clock [llength $pins] $latency \
@@ -101,17 +103,27 @@ proc report_groups {title reference groups} {
 # ----------------------------------------------------------------------------
 
 # The tree builder balanced the band's clk_pkt registers against the lanes'
-# pins plus their own latency on estimated wires. Routed, the band's leaf
-# nets came out slower than the trunks to the lanes, and the lanes' registers
-# ran about 0.35 ns early, which the crossings between the lanes and the
-# band cannot take beside the OCV derate. Each early group gets a chain of
-# buffers in front of its pins, one for each 0.13 ns that it lies early.
+# pins plus their own latency on estimated wires, and routed wires move
+# them apart again. Every group is matched to the latest of them, the band
+# included. An early group gets a chain of buffers in front of its pins, one
+# for each 0.14 ns that it lies early, which is what one buffer of the chain
+# took in front of a lane clock pin on routed wires (0.135 to 0.145 ns). An
+# early band gets its chain in front of the clk_pkt branch, off the forwarded
+# clock's path.
 set lanes      {u_lane0 u_lane1 u_lane2 u_lane3}
-set chain_step 0.13
+set chain_step 0.14
 
-set reference [mean_clock_latency clk_pkt slow]
+set band [mean_clock_latency clk_pkt slow]
 set groups [sink_groups]
+set reference $band
+dict for {name group} $groups { set reference [expr {max($reference, [lindex $group 2])}] }
 report_groups "routed" $reference $groups
+
+set pkt_branch {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_clocks.u_pkt_mux.u_cell/X]] -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $root_cells} { lappend pkt_branch [get_full_name $pin] }
+}
+dict set groups clk_pkt_branch [list clk_pkt $pkt_branch $band]
 
 set chains {}
 dict for {name group} $groups {
@@ -128,7 +140,11 @@ if {[dict size $chains]} {
             dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
         }
         dict for {net loads} $by_net {
+            set insts [lmap pin $loads { $block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]] }]
+            set held [lmap inst $insts { $inst isDoNotTouch }]
+            foreach inst $insts { $inst setDoNotTouch 0 }
             delay_pins $loads $count [string map {/ _ . _} $name]
+            foreach inst $insts state $held { $inst setDoNotTouch $state }
         }
         puts "clock balance: $name takes $count buffers on [dict size $by_net] nets"
     }
@@ -173,6 +189,12 @@ clock_report "after the chains"
 # Repair rounds
 # ----------------------------------------------------------------------------
 
+# The forwarded clock takes its inverter pairs for shift after this repair,
+# at about 0.06 ns each at the fast corner, and each takes as much from the
+# packet bus's hold in func. Five pairs made it miss by 0.05 ns, so the bus
+# is repaired against 0.25 ns of hold uncertainty on the forwarded clock,
+# 0.2 ns above the constraints'.
+set_clock_uncertainty -hold 0.25 [get_clocks clk_pkt_out]
 repair_routed $hold_margin $route_bottom $route_top $rc_rules
 
 extract_for_timing $rc_rules

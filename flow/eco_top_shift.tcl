@@ -10,6 +10,7 @@ source $::env(ECO_HOOKS)
 source flow/clock_edits.tcl
 
 read_db $build/10_eco_func.odb
+set root_names [root_registers]
 set ::clock_tree_built 1
 read_sdc $sdc_shift
 set_propagated_clock [all_clocks]
@@ -65,7 +66,7 @@ proc clock_sinks {net} {
                     lappend found {*}[clock_sinks [$output getNet]]
                 }
             }
-        } elseif {[$inst getName] ni $::divider_cells} {
+        } elseif {[$inst getName] ni $::root_names} {
             lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
@@ -109,7 +110,12 @@ for {set round 1} {$round <= 3} {incr round} {
         set count [expr {int(round(($target - [dict get $means $name]) / $chain_step))}]
         if {$count < 1} continue
         if {!$edits} { begin_edits }
+
+        # The scan_clk trunk is held from repair, and is freed for the chain alone
+        set trunk [[[$block findInst [dict get $scan_roots $name]] findITerm A1] getNet]
+        $trunk setDoNotTouch 0
         delay_pins [list [dict get $scan_roots $name]/A1] $count ${name}_scan
+        $trunk setDoNotTouch 1
         puts "scan clock root $name, round $round: $count buffers"
         incr edits
     }
@@ -122,11 +128,12 @@ for {set round 1} {$round <= 3} {incr round} {
 # ----------------------------------------------------------------------------
 
 # In shift, clk_pkt_out carries scan_clk as data, and its budget counts from
-# the mean arrival of scan_clk at the registers, about 2 ns after the port
-# leaves the root. The forwarded clock's branch gets buffers behind its own
-# root buffer until that hold check is met at both corners with the flow's
-# hold margin. In func the packet bus keeps its hold against the later
-# forwarded clock, since its data leaves band registers a whole tree later.
+# the mean arrival of scan_clk at the registers. The forwarded clock leaves a
+# leaf of the band's tree, about when the band's registers are clocked, and
+# takes inverter pairs behind its buffer until that hold check is met at
+# both corners. Each pair takes as much from the packet bus's hold in func,
+# whose data leaves the band's registers at about the same time and keeps
+# its margin through the delay gates of func hold repair.
 proc forwarded_hold {corner} {
     set path [find_timing_paths -to [get_ports clk_pkt_out] -path_delay min -group_path_count 1 -scene $corner]
     if {![llength $path]} { error "eco_top_shift: no hold path to clk_pkt_out at the $corner corner" }
@@ -135,17 +142,20 @@ proc forwarded_hold {corner} {
 
 # A pair of the chain takes about 0.15 ns at the slow corner and 0.06 ns at
 # the fast one. The chain grows until both corners are met, measured on its
-# routed wires each time.
+# routed wires each time. Flat, the lanes' registers join the mean and move
+# it 0.11 ns later at the fast corner than this session sees it, so the
+# chain aims that much above the hold margin.
 set pair_cell   sg13g2_inv_1
 set chain_steps {slow 0.15 fast 0.06}
 set forwarded_driver u_clocks.u_pkt_out_buf.u_cell
+set forwarded_margin [expr {$hold_margin + 0.11}]
 
 for {set round 1} {$round <= 4} {incr round} {
     set count 0
     foreach corner {slow fast} {
         set slack [forwarded_hold $corner]
         puts "forwarded clock hold in shift, $corner: [format %.3f $slack] ns"
-        set need [expr {int(ceil(($hold_margin - $slack) / [dict get $chain_steps $corner]))}]
+        set need [expr {int(ceil(($forwarded_margin - $slack) / [dict get $chain_steps $corner]))}]
         set count [expr {max($count, $need)}]
     }
     if {$count <= 0} break

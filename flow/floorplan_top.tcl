@@ -81,6 +81,9 @@ foreach row [$block getRows] {
     }
 }
 
+# The clock root's site stays free until the trees
+create_blockage -region $root_site
+
 # Row pieces inside the halos of an SRAM pair go too, since no cell may
 # stand there and no strap would reach their rails
 foreach pair [list $sram_west $sram_east] {

@@ -63,6 +63,31 @@ dict for {root count} $shares {
     }
 }
 
+# The clock root's registers run together behind the first register of
+# their domain's share. The chain then enters the root tap once, from a
+# balanced register, which is safe, and leaves it once, into the scan input
+# of a balanced register: a link that only shift uses, and whose hold
+# repair pads by about the trees' insertion. No port and no lockup latch
+# meets the root.
+if {[info exists root_register_patterns]} {
+    dict for {root shares_of_root} $parts {
+        set reordered {}
+        foreach part $shares_of_root {
+            set balanced {}
+            set tapped {}
+            foreach inst $part {
+                set tap 0
+                foreach pattern $root_register_patterns {
+                    if {[string match $pattern [$inst getName]]} { set tap 1 }
+                }
+                if {$tap} { lappend tapped $inst } else { lappend balanced $inst }
+            }
+            lappend reordered [concat [lrange $balanced 0 0] $tapped [lrange $balanced 1 end]]
+        }
+        dict set parts $root $reordered
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------

@@ -96,6 +96,26 @@ set pin_step        2.88
 set scan_pin_step   5.76
 
 # ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+
+# The root stands in the rows of the channel between u_lane0 and u_lane1,
+# where the farthest lane clock pins are about 1.86 mm away and every trunk
+# runs over rows. Its site spans 21 whole rows, kept free until the clock
+# trees. The clk_sym and scan_clk pins reach it along one shared trunk,
+# with a repeater at each point, east along the notch margin and north up
+# the channel.
+set root_site       [list [round_um [expr {$core_lx + $pitch_x + $lane_width + $row_halo}]] 1750.14 \
+                          [round_um [expr {$core_lx + 2 * $pitch_x - $row_halo}]] 1829.52]
+set trunk_points    {{1600.0 1200.0} {2000.0 1200.0} {2390.0 1200.0} {2390.0 1500.0}}
+
+# Registers clocked at the root tap, ahead of the balanced trees: the two
+# divider registers. The divider's control registers stay on the balanced
+# clk_sym tree, since the port budgets count from the mean clock arrival at
+# the top's own registers, which six early registers would pull down.
+set root_register_patterns {u_clocks.dec_level* u_clocks.pkt_level*}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

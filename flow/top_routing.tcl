@@ -30,17 +30,37 @@ set root_cells {
     u_clocks.u_dec_mux.u_cell
     u_clocks.u_pkt_buf.u_cell
     u_clocks.u_pkt_mux.u_cell
-    u_clocks.u_pkt_out_buf.u_cell
 }
 set divider_cells    {u_clocks.dec_level$_DFFE_PP0P_ u_clocks.pkt_level$_DFFE_PP0P_}
-set branch_cell      sg13g2_buf_8
+
+# Registers clocked at the root tap (root_register_patterns), which are no
+# sinks of a tree
+proc root_registers {} {
+    set names {}
+    foreach cell [get_cells $::root_register_patterns] {
+        set name [get_full_name $cell]
+        if {[[[[ord::get_db_block] findInst $name] getMaster] isSequential]} {
+            lappend names $name
+        }
+    }
+    if {[llength $names] != [llength $::root_register_patterns]} {
+        error "root_registers: [llength $names] registers found for $::root_register_patterns"
+    }
+    return $names
+}
+
+set branch_cell      sg13g2_buf_16
 set clock_gate_cell  sg13g2_slgcp_1
+set lockup_cell      sg13g2_dllrq_1
 
 # Branches and trees are matched in steps of one buffer, about 0.1 ns at
 # the slow corner
 set match_cell       sg13g2_buf_4
 set match_step       0.10
-set tree_cells       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set tree_cells       {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
+# The shared trunk from the clk_sym and scan_clk pins to the root
+set trunk_cell       sg13g2_buf_16
 
 # ----------------------------------------------------------------------------
 # Repair

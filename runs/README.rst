@@ -36,6 +36,8 @@ top_drc                   top     25efaf5     DRC, extra rules    n/a        n/a
 top_drc                   top     a4cc9c4     sign-off (PASS)     +1.536     0.000     +0.084    0    0            444,519
 second_signoff            lane    a4cc9c4     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
 second_signoff            top     a4cc9c4     sign-off (PASS)     +1.536     0.000     +0.084    0    0            444,519
+top_clock_root, run 5     top     see record  sign-off, 4 groups  +0.826     0.000     +0.065    0    0
+top_clock_root, run 8     top     see record  sign-off, 4 groups  +1.821     0.000     +0.029    0    0
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -65,3 +67,7 @@ The records are:
 * ``second_signoff.rst``: ``make signoff`` of a4cc9c4 from a clean checkout,
   with SIGNOFF PASS at both levels and every project check passed (excerpts
   in ``lane_signoff_a4cc9c4.txt`` and ``top_signoff_a4cc9c4.txt``).
+* ``top_clock_root.rst``: the clock root moved into the channel between
+  ``u_lane0`` and ``u_lane1`` with a shared trunk from the ``clk_sym`` pin,
+  eight runs, the divider's control registers kept on the balanced tree,
+  and the worst skew brought from 0.594 to 0.521 ns.
