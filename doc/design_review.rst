@@ -10,19 +10,23 @@ Dolomite-FDEC Design Review
 The faults below were found in the plan before design work began, R1 to R9 in
 its review and R10 to R13 in a later reading of the plan against the
 requirements. R14 came from the first synthesis, which changed the floorplan,
-and was reviewed the same way. Each was shown with a failing case and is fixed in the
-specification or in the floorplan and clocking document, and each is covered
-by the named run of the top-level testbench or by the named check.
+and was reviewed the same way. R15 to R22 came from the review of the new
+clock plan, which moved the clock root into the channel between ``u_lane0``
+and ``u_lane1``, before it was built. Each was shown with a failing case and
+is fixed in the specification or in the floorplan and clocking document, or
+the row gives the reason for no fix, and each is covered by the named run of
+the top-level testbench or by the named check.
 
 ===  ==================================================  ========  ==================================================  ==============================
 ID   Failing case                                        Severity  Fix                                                 Covered by
 ===  ==================================================  ========  ==================================================  ==============================
-R1   The skew budget gave all of the 0.6 ns limit to     high      Insertion is held to 2.5 ns, with the dividers at   Crossing latency report, early
-     physical skew. With 3.5 ns of insertion, about 3.2            the clock root and the trunks on Metal5 and         and late with OCV, at the slow
-     ns of it unshared, the 5% OCV derate adds 0.32 ns,            TopMetal1 under a non-default rule. The budget is   and fast corners (planned).
-     and a crossing from a clk_dec register in a lane              0.3 ns of physical skew and 0.23 ns from OCV, 0.53  Sign-off clocks and slack
-     to a clk_pkt register at the top reached 0.92 ns              ns in all (Floorplan and Clocking, Insertion and    checks.
-     at the slow corner.                                           Skew Budget).
+R1   The skew budget gave all of the 0.6 ns limit to     high      Planned: insertion held to 2.5 ns. Built: the       Crossing report of
+     physical skew. With 3.5 ns of insertion, about 3.2            dividers at a root in the u_lane0/u_lane1 channel,  check-crossings, early and
+     ns of it unshared, the 5% OCV derate adds 0.32 ns,            reached from the clk_sym pin by one shared trunk,   late with OCV, slow and fast
+     and a crossing from a clk_dec register in a lane              strong tree cells and a balance of the routed       (worst 0.521 ns slow).
+     to a clk_pkt register at the top reached 0.92 ns              regions. Insertion is 4.28 ns, 0.93 ns of it        Sign-off clocks and slack
+     at the slow corner.                                           shared, and the budget 0.50 ns (Floorplan and       checks.
+                                                                   Clocking, Clocks).
 
 R2   rst_dec_n alone was released while a write toggle   high      After release the reader waits four cycles, loads   Runs reset_dec (toggle at 0
      was 1. The reader took the old toggle for a new               both last-seen values and only then looks for       and at 1, block start right
@@ -114,4 +118,37 @@ R14  The top synthesized to 17,798 logic cells and       medium    The top band 
      utilization, against the specification's 52%.
      Medium, because routing and timing repair need
      the margin but no function is at risk.
+
+R15  The plan clocked the divider's control registers    medium    The control registers stay on the balanced tree.    check-crossings (root rows);
+     at the root tap. Their reset into top_phase_retime            The root's only outputs are clocks, and the         sign-off clocks.
+     then crossed from the root with 2.59 ns of skew,              divider's enable and clear from the balanced tree
+     and the top's clk_sym mean fell 1.6 ns, which                 are listed crossing exceptions.
+     moved the port budgets.
+
+R16  The output bus was said to hold because its data    medium    clk_pkt_out is taken from the band leaf nearest     check-flat-timing, func and
+     left a whole tree after the forwarded clock. At               its pin. Both sides of its window are reported,     shift hold at fast.
+     the fast corner the bus registers were clocked                and the bus keeps its hold through the delay gates
+     0.47 ns before clk_pkt_out left.                              of hold repair.
+
+R17  The divider estimate of 0.78 ns ignored the         medium    The data buffers stand beside their registers, and  Clock report after the tree;
+     divider outputs' other loads: 170 and 247 um of               the counter's gates are placed in the root site.    crossing report.
+     net with data buffers 99 and 154 um away.
+
+R18  The band was budgeted at 0.25 ns/mm, a rate of      medium    The band is budgeted by its levels, and the         Clock report after the tree.
+     single-sink trunks. Its branching tree took 0.56              insertion budget is 3.73 ns with 0.50 ns of skew.
+     ns/mm, 0.38 ns behind the lanes.
+
+R19  Root registers stitched among balanced ones would   low       The root registers run together in chain 16 behind  check-scan-top; shift hold at
+     need about 0.9 ns of shift hold delay per link.               its first register.                                 fast.
+
+R20  A sg13g2_buf_1 last step is not half a              low       No half step. The region means are budgeted 0.07    Crossing report after the ECO.
+     sg13g2_buf_4 step (0.213 against 0.155 ns at a                ns apart, and the balance counts 0.14 ns a buffer
+     lane pin).                                                    as measured.
+
+R21  The root could not stand within 15 um: its          low       The site is snapped to 21 whole rows, and the root  Clock report after the tree.
+     registers alone fill 30 um of rows, and the site's            fills about 60 um of them.
+     edges were off the row grid.
+
+R22  The second attempt counted TopMetal1 tracks at      low       None. That attempt was not built.                   None.
+     2.28 um, against the kit's 3.28 um.
 ===  ==================================================  ========  ==================================================  ==============================
