@@ -24,7 +24,7 @@ export ROUTE_HOOKS ECO_HOOKS
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM      := RM_IHPSG13_2P_256x32_c2_bm_bist
-GDS_MERGE  = $(or $(PYTHON_EXE),python3) flow/gds_merge.py --map $(PLATFORM)/sg13g2.map \
+GDS_MERGE  = $(or $(PYTHON_EXE),python3) flow/gds_merge.py --map $(PLATFORM)/sg13g2.map --active-fill \
              --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
              --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
@@ -34,11 +34,11 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
 .PHONY: FORCE all lane top ci ci-flow ci-function-top ci-function-lane \
         lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place \
         lane-check lane-timing lane-picture lane-equiv lane-early lane-abstract \
-        lane-cts lane-global-route lane-fill lane-detail-route lane-eco lane-gds lane-views \
+        lane-cts lane-global-route lane-fill lane-detail-route lane-eco lane-density-fill lane-gds lane-views \
         lane-routed lane-routed-timing lane-routed-picture lane-signoff \
         top-synth top-floorplan top-scan top-pdn top-global-place top-place \
         top-check top-timing top-picture top-early \
-        top-cts top-global-route top-fill top-detail-route top-eco top-gds top-views \
+        top-cts top-global-route top-fill top-detail-route top-eco top-density-fill top-gds top-views \
         top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff
 
 all: lane top
@@ -170,14 +170,22 @@ build/lane/9_detail_route.odb: build/lane/9_detail_route.stamp
 
 build/lane/10_eco.stamp: build/lane/9_detail_route.odb $(ROUTING) flow/lane.tcl flow/lane_routing.tcl flow/eco.tcl FORCE
 	$(stamp)
-build/lane/10_eco.odb build/lane/final.def build/lane/final.v &: build/lane/10_eco.stamp
+build/lane/10_eco.odb build/lane/final.v &: build/lane/10_eco.stamp
 	$(call layout,lane,eco,10_eco)
+
+# Decap cells and metal fill for the PDK's density rules. The GDS merge adds
+# the Activ fill.
+build/lane/11_density_fill.stamp: build/lane/10_eco.odb $(COMMON) flow/lane.tcl flow/lane_routing.tcl flow/density_fill.tcl FORCE
+	$(stamp)
+build/lane/11_density_fill.odb build/lane/final.def &: build/lane/11_density_fill.stamp
+	$(call layout,lane,density_fill,11_density_fill)
 
 lane-cts:          build/lane/6_cts.odb
 lane-global-route: build/lane/7_global_route.odb
 lane-fill:         build/lane/8_fill.odb
 lane-detail-route: build/lane/9_detail_route.odb
 lane-eco:          build/lane/10_eco.odb
+lane-density-fill: build/lane/11_density_fill.odb
 
 # Hand-off views of the routed lane: GDS, abstract, a timing view and SPEF
 # for each corner, each written in a session of its own, netlist and the
@@ -192,10 +200,10 @@ LANE_ROUTED_VIEWS := build/lane/views/fdec_lane.lef build/lane/views/fdec_lane_s
 TOP_BLOCK_VIEWS := $(LANE_ROUTED_VIEWS)
 
 lane-gds: build/lane/views/fdec_lane.gds
-build/lane/views/fdec_lane.gds: build/lane/final.def flow/gds_merge.py
+build/lane/views/fdec_lane.gds: build/lane/final.def flow/gds_merge.py flow/active_fill.py
 	@echo "== lane GDS"
 	@mkdir -p $(@D)
-	@$(GDS_MERGE) --def build/lane/final.def --top fdec_lane --out $@ > build/lane/gds_merge.log 2>&1 \
+	@$(GDS_MERGE) --def build/lane/final.def --top fdec_lane --out $@ --keep-out $(SRAM) > build/lane/gds_merge.log 2>&1 \
 	    || (tail -20 build/lane/gds_merge.log; exit 1)
 
 $(LANE_ROUTED_VIEWS) build/lane/views/fdec_lane.v &: build/lane/10_eco.odb flow/platform.tcl flow/lane.tcl flow/lane_routing.tcl flow/views.tcl flow/clock_report.tcl \
@@ -326,15 +334,22 @@ build/top/9_detail_route.odb: build/top/9_detail_route.stamp
 build/top/10_eco.stamp: build/top/9_detail_route.odb $(ROUTING) $(ECO_HOOKS) flow/top.tcl flow/top_routing.tcl \
         flow/clock_edits.tcl flow/eco_top.tcl flow/eco_top_shift.tcl FORCE
 	$(stamp)
-build/top/10_eco.odb build/top/final.def build/top/final.v &: build/top/10_eco.stamp
+build/top/10_eco.odb build/top/final.v &: build/top/10_eco.stamp
 	$(call layout,top,eco_top,10_eco_func)
 	$(call layout,top,eco_top_shift,10_eco)
+
+build/top/11_density_fill.stamp: build/top/10_eco.odb $(TOP_BLOCK_VIEWS) $(COMMON) flow/top.tcl flow/top_routing.tcl \
+        flow/density_fill.tcl FORCE
+	$(stamp)
+build/top/11_density_fill.odb build/top/final.def &: build/top/11_density_fill.stamp
+	$(call layout,top,density_fill,11_density_fill)
 
 top-cts:          build/top/6_cts.odb
 top-global-route: build/top/7_global_route.odb
 top-fill:         build/top/8_fill.odb
 top-detail-route: build/top/9_detail_route.odb
 top-eco:          build/top/10_eco.odb
+top-density-fill: build/top/11_density_fill.odb
 
 # Hand-off views of the routed top, as for the lane. The GDS takes the
 # lane's GDS for its four instances.
@@ -342,10 +357,11 @@ TOP_ROUTED_VIEWS := build/top/views/fdec.lef build/top/views/fdec_slow.lib build
                     build/top/views/fdec_typ.lib build/top/views/fdec_fast.lib
 
 top-gds: build/top/views/fdec.gds
-build/top/views/fdec.gds: build/top/final.def build/lane/views/fdec_lane.gds build/lane/views/fdec_lane.lef flow/gds_merge.py
+build/top/views/fdec.gds: build/top/final.def build/lane/views/fdec_lane.gds build/lane/views/fdec_lane.lef flow/gds_merge.py \
+        flow/active_fill.py
 	@echo "== top GDS"
 	@mkdir -p $(@D)
-	@$(GDS_MERGE) --def build/top/final.def --top fdec --out $@ \
+	@$(GDS_MERGE) --def build/top/final.def --top fdec --out $@ --keep-out $(SRAM) fdec_lane \
 	    --lef build/lane/views/fdec_lane.lef --gds build/lane/views/fdec_lane.gds \
 	    > build/top/gds_merge.log 2>&1 || (tail -20 build/top/gds_merge.log; exit 1)
 

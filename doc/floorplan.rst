@@ -230,6 +230,82 @@ column and connect to the lane straps on either side of it.
 The channels carry the clock trunks, the resets, ``pkt_phase`` and the scan
 chains between the inner corner and the regions.
 
+5.1 Fill
+--------
+
+Both levels carry their fill in the database, the DEF and the GDS. It is
+added after the routed repair by the density fill stage
+(``flow/density_fill.tcl``), which writes ``final.def``, and by the GDS
+merge, which adds the Activ fill. Extraction does not see the fill, as the
+integration notes show (Hand-off Views).
+
+The rows are filled with cells and fillers from edge to edge, which hold 31%
+Activ against the PDK's global minimum of 35%, and the fillers' poly leaves
+no room for Activ fill among them. The stage therefore replaces the middle of
+each run of ``sg13g2_fill_2`` fillers with ``sg13g2_decap_4`` cells, which
+hold 49% Activ. One filler is kept at each end of a run, because a decap cell
+next to a logic cell breaks the Metal1 spacing rule M1.b. The lane takes
+69,868 decap cells and the top 97,443.
+
+Metal fill comes from the router's density fill in two passes. The first
+fills Metal1 to Metal3 with 5 by 2 um and 2 by 2 um shapes, 0.5 um from wires
+and 0.6 um from other fill. The second applies the flow platform's fill
+rules, 2 by 5 um shapes on Metal1 to Metal5 and 5 by 10 um shapes on
+TopMetal1 and TopMetal2, 1 um and 4.9 um from wires. The platform's rules
+alone left Metal1 to Metal3 of the lane between 27% and 32%. The GDS merge
+adds Activ fill squares of 3.4 um and 1.4 um in the SRAM halos, the channels
+and the margins, with the spacings of the PDK's Activ fill rules, 2 um inside
+the outline and 2 um clear of the SRAMs and the lanes.
+
+The layers are shared between the levels as shown below. TopMetal1 and
+TopMetal2 over a lane carry the top's signals and supply straps, so the top
+fills them over the lanes as well. No fill shape is placed in the notch.
+
+=========  =====================================  =============================================
+Level      Layers filled                          Area
+=========  =====================================  =============================================
+fdec_lane  Activ (decap cells), Metal1 to Metal5  Whole core
+fdec       Activ (decap cells), Metal1 to Metal5  Band, channels and margins, outside the lanes
+fdec       TopMetal1, TopMetal2                   Whole outline, the lanes included
+=========  =====================================  =============================================
+
+The GDS of each level carries its outline on prBoundary (189/0), so that the
+density rules measure the top over its L of 7.33 mm2 and not over its
+bounding box, which includes the notch. The global densities of this build
+are listed below against the PDK's limits. The lane's come from its sign-off
+DRC. The top's were measured on its GDS over the same outline, because its
+sign-off density run had not finished.
+
+==========  =========  =========  ============
+Layer       fdec_lane  fdec       Limits
+==========  =========  =========  ============
+Activ       39.42%     39.13%     35% to 55%
+GatPoly     23.57%     23.30%     15% minimum
+Metal1      41.35%     40.97%     35% to 60%
+Metal2      37.76%     37.59%     35% to 60%
+Metal3      41.17%     40.39%     35% to 60%
+Metal4      37.88%     37.15%     35% to 60%
+Metal5      39.04%     37.21%     35% to 60%
+TopMetal1   8.49%      38.29%     25% to 70%
+TopMetal2   0.00%      26.24%     25% to 70%
+==========  =========  =========  ============
+
+The rules on windows of 800 by 800 um (AFil.g2, AFil.g3, MnFil.h, MnFil.k)
+pass on the lane. At the top they are not yet judged. The window grid starts
+at the south-west corner of the bounding box, so one column of windows ends
+2.88 um short of the notch's west edge and another 10.56 um above its north
+edge. Inside the outline such a window holds only a strip of margin and edge
+rows, in which the cover falls to 1% on Metal3, 2% on Metal1 and 4% on Activ
+against the minimum of 25%. In the chip the equalizer in the notch fills the
+rest of those windows.
+
+The lane alone misses the TopMetal1 and TopMetal2 minimums (rules TM1.c and
+TM2.c), because it leaves both layers to the top. Its abstract keeps
+TopMetal1 open between the lane's straps for the top's signals, and the top's
+TopMetal2 straps, 18.9 um apart, cross the row of lanes 2, 0 and 1 and
+``u_lane3`` at offsets 7.56 um apart, which leaves no room for TopMetal2 fill
+of the lane's own that would suit both. The two layers are met at the top.
+
 6. Clocks
 =========
 

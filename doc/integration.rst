@@ -241,9 +241,41 @@ The chip needs the views of ``fdec``. Those of ``fdec_lane`` are needed as
 well for a flat netlist simulation or for flat timing, because the netlist of
 the top instantiates the lane as a macro.
 
-The GDS of both levels has filler cells in every row but no metal or active
-fill, and the kit's density rules have not been run on it. Fill and the
-density check must therefore be done at chip level, over the block as well.
+The GDS of both levels carries its fill: decap cells in the runs of fillers,
+Activ fill, and metal fill from Metal1 to TopMetal2, as the floorplan and
+clocking document describes (Fill). The outline of the block is drawn on
+prBoundary (189/0). Over that outline the global density of ``fdec`` lies
+within the PDK's limits on every layer by a KLayout measurement of the
+filled layout. The lane ``fdec_lane`` alone misses the TopMetal1 and
+TopMetal2 minimums, which the top meets over it. The chip needs no fill of
+its own over the block. The notch holds no fill, so the equalizer and the
+chip's fill around it must meet the density rules there, including the
+windows of 800 by 800 um that reach a few um into the block along the notch.
+
+The extraction of the SPEF views and of sign-off ignores fill: a SPEF
+extracted from the filled lane is the same as one from the lane without it.
+To bound the effect of the fill, each routed level was timed with and
+without its fill shapes, which were tied to ground for the purpose, on the
+filled layout with the clock root of a4cc9c4 at the inner corner. A grounded
+shape loads a wire more than a floating one, so the changes below overstate
+the effect. The top's run sees the lanes through their timing views, which
+do not include the lanes' fill.
+
+=========  =====  ======  ===============  ===============  ===============  ===============
+Level      Mode   Corner  Setup, no fill   Setup, fill      Hold, no fill    Hold, fill
+=========  =====  ======  ===============  ===============  ===============  ===============
+fdec_lane  func   slow    1.037 ns         1.021 ns         0.310 ns         0.311 ns
+fdec_lane  func   fast    2.414 ns         2.409 ns         0.118 ns         0.120 ns
+fdec_lane  shift  slow    25.204 ns        25.157 ns        0.310 ns         0.311 ns
+fdec       func   slow    1.551 ns         1.520 ns         0.291 ns         0.235 ns
+fdec       func   fast    2.780 ns         2.761 ns         0.084 ns         0.059 ns
+fdec       shift  slow    6.950 ns         6.950 ns         0.402 ns         0.403 ns
+fdec       shift  fast    7.282 ns         7.282 ns         0.138 ns         0.146 ns
+=========  =====  ======  ===============  ===============  ===============  ===============
+
+The worst hold path of the top, with and without fill, was ``pkt_data[30]``
+against ``clk_pkt_out``. The fill took up to 24 ps of its margin at the fast
+corner, and the receiver's hold margin is reduced by as much.
 
 9.1 Abstract
 ------------

@@ -191,5 +191,4 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db      $build/10_eco.odb
-write_def     $build/final.def
 write_verilog $build/final.v

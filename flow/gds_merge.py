@@ -1,12 +1,15 @@
 # ----------------------------------------------------------------------------
 # gds_merge.py
-# Routed DEF and cell layouts into one GDS
+# Routed DEF, cell layouts and Activ fill into one GDS
 # ----------------------------------------------------------------------------
 
 import argparse
 import os
+import re
 
 import klayout.db as db
+
+from active_fill import PR_BOUNDARY, fill_active
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
@@ -15,6 +18,8 @@ parser.add_argument("--gds", nargs="+", action="extend", required=True)
 parser.add_argument("--map", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--active-fill", action="store_true")
+parser.add_argument("--keep-out", nargs="+", default=[])
 args = parser.parse_args()
 
 # Cell layouts
@@ -70,6 +75,29 @@ for index in top.each_child_cell():
         missing.add(child.name)
 if missing:
     raise SystemExit(f"cells without a layout: {' '.join(sorted(missing)[:20])}")
+
+# Fill and outline
+# The DEF's fill comes in a cell of its own, and goes into the top cell,
+# where the decks expect extra shapes. The outline on prBoundary makes the
+# density rules count the die itself and not its bounding box, which at the
+# top holds the notch.
+fill_cell = layout.cell(f"{args.top}_DEF_FILL")
+if fill_cell is not None:
+    top.copy_shapes(fill_cell)
+    layout.delete_cell(fill_cell.cell_index())
+
+with open(args.def_file) as def_file:
+    header = def_file.read(200000)
+units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", header).group(1))
+corners = re.search(r"DIEAREA\s+(.*?);", header, re.S).group(1)
+points = [db.Point(round(int(x) / units / layout.dbu), round(int(y) / units / layout.dbu))
+          for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", corners)]
+outline = db.Polygon(db.Box(*points)) if len(points) == 2 else db.Polygon(points)
+top.shapes(layout.layer(*PR_BOUNDARY)).insert(outline)
+
+if args.active_fill:
+    area = fill_active(layout, top, args.keep_out)
+    print(f"Activ fill: {area:.0f} um2")
 
 # No time stamps, so that the same layout gives the same file
 save = db.SaveLayoutOptions()

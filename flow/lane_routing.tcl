@@ -44,6 +44,13 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 set filler_cells     {sg13g2_fill_2 sg13g2_fill_1}
 
+# Metal fill on the lane's own layers. TopMetal1 and TopMetal2 over the lane
+# carry the top's signals and supply straps, and are filled by the top.
+set fill_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set fill_blocks      {}
+set fill_over_blocks {}
+set fill_keep_out    {}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -81,6 +81,13 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 
 set filler_cells     {sg13g2_fill_2 sg13g2_fill_1}
 
+# Metal fill. The lanes carry their own up to Metal5, so the top fills only
+# TopMetal1 and TopMetal2 over them. The notch gets none.
+set fill_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set fill_blocks      {fdec_lane}
+set fill_over_blocks {TopMetal1 TopMetal2}
+set fill_keep_out    [list [list $notch_x 0.0 $die_ux $notch_y]]
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -6,7 +6,8 @@ include = "signoff/fdec.limits.toml"
 design  = "design.json"
 
 [vars]
-lane_views = "build/lane/views"
+lane_views   = "build/lane/views"
+lane_signoff = "build/lane/signoff"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -73,19 +74,21 @@ names  = ["lockup_*"]
 reason = "lockup latches where top scan chain 16 passes between clock domains"
 
 # The lane partition, hardened on its own, by the views of its routed
-# layout. The early run in CI takes those of the placed lane (-D lane_views).
+# layout. The early run in CI takes those of the placed lane (-D lane_views),
+# and a run on part of the checks may name the lane's run (-D lane_signoff).
 [[macro]]
 name = "fdec_lane"
 lef  = "$lane_views/fdec_lane.lef"
 gds  = "$lane_views/fdec_lane.gds"
 lib  = { slow = "$lane_views/fdec_lane_slow.lib", typical = "$lane_views/fdec_lane_typ.lib", fast = "$lane_views/fdec_lane_fast.lib" }
-report = "build/lane/signoff/report.json"
+report = "$lane_signoff/report.json"
 
 # The kit's extra rules run on one core a deck, and two of their decks ran
 # for over two hours on the top. They are left out here, as a release run
 # leaves them out above 10,000 cells, and are run to the end on their own
-# (record top_drc).
+# (record top_drc). The density rules run on the filled layout.
 [decks]
+density     = true
 extra_rules = false
 
 [files]

@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# density_fill.tcl
+# Decap cells and metal fill for the kit's density rules
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+source flow/$::env(LEVEL)_routing.tcl
+
+read_db $build/10_eco.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Decap cells
+# ----------------------------------------------------------------------------
+
+# Cells and fillers fill the rows and hold 31% Activ, below the kit's global
+# minimum of 35%, and their poly leaves no room for Activ fill. A decap cell
+# holds 49%. In each run of plain fillers, decap cells take the middle and
+# a filler stays at each end, since decap cells next to logic cells break
+# the kit's Metal1 spacing rule M1.b. No signal wire runs on Metal1 there.
+set filler_master [[ord::get_db] findMaster sg13g2_fill_2]
+set decap_master  [[ord::get_db] findMaster sg13g2_decap_4]
+set filler_width  [$filler_master getWidth]
+
+set rows {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $filler_master} {
+        lassign [$inst getLocation] x y
+        dict lappend rows "$y [$inst getOrient]" [list $x $inst]
+    }
+}
+
+set decaps 0
+dict for {row fillers} $rows {
+    lassign $row y orient
+    set run {}
+    foreach entry [concat [lsort -integer -index 0 $fillers] {{-1 NULL}}] {
+        lassign $entry x inst
+        if {[llength $run] && $x == [lindex $run end 0] + $filler_width} {
+            lappend run $entry
+            continue
+        }
+        for {set index 1} {$index + 2 < [llength $run]} {incr index 2} {
+            set decap [odb::dbInst_create $block $decap_master decap_fill_$decaps]
+            $decap setOrient $orient
+            $decap setLocation [lindex $run $index 0] $y
+            $decap setPlacementStatus PLACED
+            odb::dbInst_destroy [lindex $run $index 1]
+            odb::dbInst_destroy [lindex $run $index+1 1]
+            incr decaps
+        }
+        set run [list $entry]
+    }
+}
+check_placement -verbose
+global_connect
+puts "decap cells in filler runs: $decaps"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The platform's fill keeps 1 um from wires and takes only 2 by 5 um shapes,
+# which left Metal1 to Metal3 below the kit's global density of 35%. These
+# three layers are filled first with 5 by 2 and 2 by 2 um shapes, 0.5 um
+# from wires (the kit asks for 0.42) and 0.6 um from other fill. The
+# platform's fill then takes the other layers and any room left.
+
+# Rules of the first pass: layer, GDS number, widths and heights (um)
+set dense_fill {
+    Metal1    8  {5.0 2.0}  {2.0 2.0}
+    Metal2   10  {2.0 2.0}  {5.0 2.0}
+    Metal3   30  {5.0 2.0}  {2.0 2.0}
+}
+set entries {}
+foreach {layer number widths heights} $dense_fill {
+    lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
+        "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": 0.6, "space_to_non_fill": 0.5}}} \
+        $layer $number $layer [join $widths ", "] [join $heights ", "]]
+}
+set file [open $build/density_fill.json w]
+puts $file "{\"layers\": {[join $entries ",\n"]},\n\"outline\": {\"layer\": 39, \"datatype\": 4}}"
+close $file
+
+density_fill -rules $build/density_fill.json
+density_fill -rules $platform/fill.json
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set keep_out [lmap box $fill_keep_out { lmap value $box { ord::microns_to_dbu $value } }]
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_blocks} {
+        set box [$inst getBBox]
+        lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc overlaps {rect boxes} {
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        if {[$rect xMax] > $lx && [$rect xMin] < $ux && [$rect yMax] > $ly && [$rect yMin] < $uy} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Layers that the level leaves unfilled, fill outside the outline, and fill
+# over a hardened block on the layers that the block fills itself
+set removed 0
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect  [$fill getRect]
+    if {$layer ni $fill_layers || [overlaps $rect $keep_out]
+        || ($layer ni $fill_over_blocks && [overlaps $rect $block_boxes])} {
+        odb::dbFill_destroy $fill
+        incr removed
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set counts {}
+set areas {}
+foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect  [$fill getRect]
+    dict incr counts $layer
+    if {![dict exists $areas $layer]} { dict set areas $layer 0.0 }
+    dict set areas $layer [expr {[dict get $areas $layer] + [$rect dx] * double([$rect dy])}]
+}
+puts "fill removed: $removed"
+set dbu [$block getDbUnitsPerMicron]
+foreach layer [dict keys $counts] {
+    puts [format "fill %-10s %8d shapes %12.0f um2" $layer [dict get $counts $layer] \
+        [expr {[dict get $areas $layer] / $dbu / $dbu}]]
+}
+
+write_db  $build/11_density_fill.odb
+write_def $build/final.def
