@@ -2,6 +2,9 @@
 # fdec.toml
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
+# The kit's density deck runs on one core over the whole L and its fill, for
+# about three hours: every tool's time-out is raised sixfold.
+patience = 6
 include = "signoff/fdec.limits.toml"
 design  = "design.json"
 
