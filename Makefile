@@ -508,11 +508,12 @@ floorplan-report: lane-check top-check
 	@cat build/floorplan.txt
 
 # Every level from its sources to GDS and views, the sign-off command on
-# both, the hand-off views, then the project's own checks. The layouts are
-# built first; then the sign-off of both levels (the top's after the lane's)
-# runs beside the hand-off views and the checks, which read the built
-# layouts and write only their own folders. Each part runs even if an
-# earlier one failed, and the target fails if any did.
+# both, the hand-off views, then the project's own checks. The layouts and
+# the hand-off views are built first, one target after the other, since
+# each make refreshes the content stamps of the flow. Then the sign-off of
+# both levels (the top's after the lane's) runs beside the checks, which
+# build nothing, stamp nothing and write only their own folder. Each part
+# runs even if an earlier one failed, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 define signoff_chain
 ( status=0; for target in $(2); do \
@@ -523,13 +524,13 @@ endef
 
 signoff:
 	@status=0; \
-	for target in lane-routed top-routed floorplan-report; do \
+	for target in lane-routed top-routed floorplan-report handoff; do \
 	    echo "== make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "make $$target FAILED"; status=1; }; \
 	done; \
-	echo "== make lane-signoff top-signoff, beside make handoff checks (build/signoff_levels.log, build/signoff_checks.log)"; \
+	echo "== make lane-signoff top-signoff, beside make checks (build/signoff_levels.log, build/signoff_checks.log)"; \
 	$(call signoff_chain,levels,lane-signoff top-signoff) & levels=$$!; \
-	$(call signoff_chain,checks,handoff checks) || status=1; \
+	$(call signoff_chain,checks,checks) || status=1; \
 	wait $$levels || status=1; \
 	cat build/signoff_levels.log build/signoff_checks.log; \
 	echo "== summary"; \
