@@ -480,12 +480,12 @@ ci: tools-check
 
 ci-function-top:
 	@mkdir -p build/ci
-	@$(SIGNOFF) signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/fdec \
+	@$(SIGNOFF) signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/fdec \
 	    > build/ci/fdec.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec.log; exit $$status
 
 ci-function-lane:
 	@mkdir -p build/ci
-	@$(SIGNOFF) signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/fdec_lane \
+	@$(SIGNOFF) signoff/fdec_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/fdec_lane \
 	    > build/ci/fdec_lane.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec_lane.log; exit $$status
 
 # ----------------------------------------------------------------------------
