@@ -123,10 +123,12 @@ Packets leave on ``pkt_data`` with ``pkt_valid`` and are held until
 ``clk_pkt_out``, with the delays given in the interface document (Top Level
 Ports) and a minimum output delay of 0 ns. The receiver must capture on the
 rising edge of ``clk_pkt_out`` and not on a clock of its own. The forwarded
-edge leaves the block about when the band's registers are clocked, 4.4 to
-4.8 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.8 to
+edge leaves the block about when the band's registers are clocked, 4.5 to
+5.0 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.8 to
 2.0 ns at the fast corner, and before the outputs switch, which gives the
-receiver its hold margin (0.27 ns at the slow corner on the routed block).
+receiver its hold margin (0.36 ns at the slow corner and 0.10 ns at the fast
+corner). These figures are those of the routed block of 3bb43c9, timed as in
+section 9.2.
 
 Data packets leave as they were on the line, with ``pkt_type`` on
 each word and ``pkt_empty`` and ``pkt_error`` on the ``pkt_eop`` word.
@@ -306,18 +308,25 @@ with ``-reference_pin`` counts from the clock arrival at the named register,
 the register whose arrival is nearest the mean of its clock at both corners,
 and not from the ideal clock edge at the pin. The arrivals are those of the
 routed top after the clock edge at its clock pin, early and late with the
-5% derate.
+5% derate. They were computed on the hand-off views of the layout of 3bb43c9
+by ``flow/reference_arrivals.tcl``, which OpenSTA runs from the project
+root once for each mode and corner (``MODE=func CORNER=slow sta -no_init
+-exit flow/reference_arrivals.tcl``). The edge is taken at the pin without
+the driving cells of the stand-alone constraints, as in the latency files.
+With the driving cell of those constraints on ``clk_sym`` the arrivals of
+func come out about 0.05 ns later at the slow corner and 0.02 ns later at the
+fast corner.
 
 ===============================  ===========  ===========================================  ==============  ==============
 Ports                            Clock        Counted from                                 Slow (ns)       Fast (ns)
 ===============================  ===========  ===========================================  ==============  ==============
-Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane1_sym_retime$_DFF_PP0_/CLK``  3.663 to 4.048  1.566 to 1.731
-Scan ports on clk_dec            clk_dec      ``u_resets.lane0_dec_retime$_DFF_PP0_/CLK``  3.638 to 4.021  1.554 to 1.718
-Scan ports on clk_pkt            clk_pkt      ``u_merge.lane_count[23]$_DFFE_PP0P_/CLK``   3.644 to 4.027  1.532 to 1.693
-Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin               4.367 to 4.826  1.831 to 2.024
+Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane0_sym_retime$_DFF_PP0_/CLK``  3.609 to 3.997  1.530 to 1.693
+Scan ports on clk_dec            clk_dec      ``u_resets.lane0_dec_retime$_DFF_PP0_/CLK``  3.680 to 4.085  1.526 to 1.692
+Scan ports on clk_pkt            clk_pkt      ``u_buffer.marks[104][0]$_DFFE_PP0P_/CLK``   3.708 to 4.121  1.485 to 1.648
+Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin               4.464 to 4.956  1.810 to 2.006
 Resets                           clk_sym      Ideal edge at the pin, bounded by
                                               set_max_delay -ignore_clock_latency
-All ports in shift               scan_clk     ``u_merge.lane_count[23]$_DFFE_PP0P_/CLK``   3.876 to 4.284  1.640 to 1.813
+All ports in shift               scan_clk     ``u_merge.blk_data[118]$_DFF_PP0_/CLK``      3.696 to 4.099  1.489 to 1.649
 ===============================  ===========  ===========================================  ==============  ==============
 
 A tool that does not take ``-reference_pin`` must add the arrival itself. An
