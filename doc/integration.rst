@@ -343,8 +343,8 @@ context that passes every port through, with the stand-alone func
 constraints, and compares the slack of each port with that of the flat
 routed top at the same corner. The model must be timed with ``clk_sym``
 propagated. With an ideal clock the timer took the model's clock tree paths
-(0.20 ns shortest, 4.12 ns longest at the slow corner) off the clock pin,
-which moved the hold slack of the samples by 4.1 ns. The setup and hold arcs
+off the clock pin, which moved the hold slack of the samples by the
+insertion delay (4.1 ns at the slow corner on the layout of a4cc9c4). The setup and hold arcs
 already hold the block's 5% derate, and the clock-to-output arcs take the
 derate of the chip's constraints.
 
@@ -369,20 +369,30 @@ Inputs on clk_dec, clk_pkt    Setup uncertainty of the clock of the far register
 
 With these, every port agrees with the flat top within 0.15 ns, 2% of the
 ``clk_sym`` period, at both corners. The worst differences at the slow
-corner are shown below, and at the fast corner none exceeds 0.055 ns. The
-flat figures leave out the credit for clock paths that the port's two
-registers share in the block, which a model cannot hold either (up to
-0.37 ns on hold of ``scan_out[16]``). The shift mode has no timing model and
-was not compared, and the typical model was not compared with a flat top.
+corner are shown below, from ``make checks`` in ``make signoff`` of
+3bb43c9, and at the fast corner none exceeds 0.066 ns. The flat figures
+leave out the credit for clock paths that the port's two registers share in
+the block, which a model cannot hold either.
 
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
 Ports           Count  Flat setup  Model       Worst setup      Flat hold   Model       Worst hold
                        (ns)        setup (ns)  difference (ns)  (ns)        hold (ns)   difference (ns)
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
-Samples         84     2.049       2.057       +0.009           0.399       0.390       -0.010
-Resets          3      6.934       6.933       -0.002
-pkt_ready       1      3.728       3.736       +0.008           4.470       4.461       -0.009
-Packet outputs  139    15.290      15.274      -0.016           0.132       0.137       +0.008
-scan_in         20     2.332       2.337       -0.113           0.558       0.635       +0.103
-scan_out        20     1.995       1.982       +0.077           0.586       0.498       -0.093
+Samples         84     1.937       1.947       +0.010           0.389       0.378       -0.011
+Resets          3      6.994       6.978       -0.016
+pkt_ready       1      7.016       7.026       +0.009           1.471       1.461       -0.010
+Packet outputs  139    15.704      15.687      -0.020           -0.014      -0.004      +0.010
+scan_in         20     2.365       2.359       -0.140           0.620       0.721       +0.125
+scan_out        20     2.037       2.022       +0.100           0.807       0.691       -0.121
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
+
+The hold of the packet outputs shows the cost of that credit. Through the
+model it is -0.004 ns at the slow corner and -0.046 ns at the fast corner,
+while the flat top with the credit has 0.363 ns and 0.104 ns (section 5).
+The forwarded clock and the band's registers share most of their clock path
+from the pin, and a timer that times the model cannot see that path. The
+credit is 0.377 ns at the slow corner and 0.154 ns at the fast corner, the
+flat hold with the credit less that without it. The chip's timing of the
+packet outputs must give this credit, for example as a smaller hold
+requirement on their output constraints, or it reports a hold miss of up to
+46 ps that the block does not have.
