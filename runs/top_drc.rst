@@ -88,3 +88,43 @@ gives none on the ``late`` probe, which the stricter form flags.
   fill.
 * The lane's extra-rule run used an uncommitted copy of its configuration
   in a scratch clone. The committed configuration leaves the rules out.
+
+6. The Extra Rules on the Filled Layout
+=======================================
+
+Fill changed the layers that deck 0 checks (Activ and GatPoly fill, decap
+cells in the filler runs), so the extra rules ran again at both levels on
+the filled layout of 3bb43c9, in the project's own build, whose DEF and GDS
+equal those of the clean clone of record third_signoff. Each run used a
+configuration in ``runs/config/`` that equals the level's own but for the
+extra rules switched on, the density deck left to the level's own run, and
+time-outs raised (``patience``). All runs were on 2026-12-21 (UTC).
+
+=======================================  =============  =================================================
+Run                                      Time           Result
+=======================================  =============  =================================================
+Lane, ``signoff run                      13:09-13:40    PASS, 3 of 3 items, 1,862 s: no marker in any of
+runs/config/fdec_lane_extra_rules.toml                  the 862 rules; deck 0 took 1,334 s and deck 4
+--only drc -j 6``                                       613 s
+Lane, the same with ``--only drc,lvs     13:47-14:18    PASS drc (1,866 s) and lvs (683 s); its report
+-j 8``                                                  stood for the lane in the top's run below
+Top, ``signoff run                       14:20-15:20    **PASS**, 3 of 3 items, 3,584 s: no marker in
+runs/config/fdec_extra_rules.toml                       any of the 862 rules; deck 0 took 3,125 s and
+--only drc -j 8``                                       deck 4 1,025 s
+=======================================  =============  =================================================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3584 s
+           note: black boxes, not checked inside: fdec_lane (passed in .../lane-extra2/so/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The top's run takes each lane as a black box that the lane's own run has
+judged, so the two runs together cover the whole block. Decks 0 and 4,
+which had no verdict at the top before, now pass over the band, the
+channels and the lanes' edges. The lane's runs took less than half their
+time before fill (4,129 s), and the top's deck 0 needed 52 minutes, far less
+than the five to six hours estimated in section 2. Why the runs of section
+1 took so much longer was not found. Sections 2 and 5 describe the layout
+before fill and are kept as they were.
