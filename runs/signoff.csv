@@ -1,19 +1,19 @@
 name,figure,value
 fdec,bench_latency_cycles,1087
 fdec,bench_payload_mbps,3999
-fdec,cell_area_um2,444519
+fdec,cell_area_um2,435512
 fdec,core_area_um2,1.00137e+07
 fdec,die_area_um2,1.01652e+07
 fdec,excepted_endpoints,16
 fdec,exceptions,9
-fdec,hold_slack_ns,0.084415
+fdec,hold_slack_ns,0.028888
 fdec,max_delays_ns,7.5
 fdec,period_ns,7.5
-fdec,power_mw,93.2134
-fdec,setup_slack_ns,1.53604
+fdec,power_mw,94.4346
+fdec,setup_slack_ns,1.82059
 fdec,synth_cells,19192
 fdec,timed_endpoints,19011
-fdec,wire_length_um,1.62464e+06
+fdec,wire_length_um,1.63368e+06
 fdec_lane,bench_latency_cycles,1087
 fdec_lane,bench_payload_mbps,3999
 fdec_lane,cell_area_um2,313410
@@ -23,7 +23,7 @@ fdec_lane,excepted_endpoints,0
 fdec_lane,exceptions,2
 fdec_lane,hold_slack_ns,0.10322
 fdec_lane,period_ns,7.5
-fdec_lane,power_mw,19.2186
+fdec_lane,power_mw,19.2463
 fdec_lane,setup_slack_ns,0.924542
 fdec_lane,synth_cells,19524
 fdec_lane,timed_endpoints,11898
