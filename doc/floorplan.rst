@@ -271,10 +271,10 @@ fdec       TopMetal1, TopMetal2                   Whole outline, the lanes inclu
 
 The GDS of each level carries its outline on prBoundary (189/0), so that the
 density rules measure the top over its L of 7.33 mm2 and not over its
-bounding box, which includes the notch. The global densities of this build
-are listed below against the PDK's limits. The lane's come from its sign-off
-DRC. The top's were measured on its GDS over the same outline, because its
-sign-off density run had not finished.
+bounding box, which includes the notch. The global densities are listed
+below against the PDK's limits. The lane's come from its sign-off DRC. The
+top's were measured on its GDS over the same outline, and the top's
+sign-off of 3bb43c9 then passed every global rule.
 
 ==========  =========  =========  ============
 Layer       fdec_lane  fdec       Limits
@@ -291,13 +291,12 @@ TopMetal2   0.00%      26.24%     25% to 70%
 ==========  =========  =========  ============
 
 The rules on windows of 800 by 800 um (AFil.g2, AFil.g3, MnFil.h, MnFil.k)
-pass on the lane. At the top they are not yet judged. The window grid starts
-at the south-west corner of the bounding box, so one column of windows ends
-2.88 um short of the notch's west edge and another 10.56 um above its north
-edge. Inside the outline such a window holds only a strip of margin and edge
-rows, in which the cover falls to 1% on Metal3, 2% on Metal1 and 4% on Activ
-against the minimum of 25%. In the chip the equalizer in the notch fills the
-rest of those windows.
+pass on the lane. At the top the window grid starts at the south-west
+corner of the bounding box and covers the notch as well. Every window that
+lies inside the L passes. The 13 windows that lie 48.5% to 99.6% in the
+notch fail the minimums of Activ and Metal1 to Metal5, since the deck
+counts the empty notch in their area. In the chip the equalizer and its
+fill in the notch complete those windows.
 
 The lane alone misses the TopMetal1 and TopMetal2 minimums (rules TM1.c and
 TM2.c), because it leaves both layers to the top. Its abstract keeps

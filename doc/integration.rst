@@ -171,16 +171,16 @@ the chip grid up to those straps comes on top of it.
 
 The power and drop below come from the sign-off's workload, the sustained
 workload run of the testbench on the final netlist with extracted
-parasitics at the typical corner, in ``make signoff`` of a4cc9c4. The top's
+parasitics at the typical corner, in ``make signoff`` of 3bb43c9. The top's
 figure includes the four lanes, which it takes from the lane's own sign-off.
 
 =====================================  ==========  ==================
 Item                                   Power (mW)  Static drop
 =====================================  ==========  ==================
-fdec_lane, each                        19.2        0.12% (1.4 mV)
-fdec, own cells                        12.1
+fdec_lane, each                        19.2        0.11% (1.4 mV)
+fdec, own cells                        13.2
 fdec, own four SRAMs                   4.2
-fdec, whole block with four lanes      93.2        0.43% (5.1 mV)
+fdec, whole block with four lanes      94.4        0.31% (3.8 mV)
 =====================================  ==========  ==================
 
 8. Constraint Modes
@@ -246,13 +246,15 @@ the top instantiates the lane as a macro.
 The GDS of both levels carries its fill: decap cells in the runs of fillers,
 Activ fill, and metal fill from Metal1 to TopMetal2, as the floorplan and
 clocking document describes (Fill). The outline of the block is drawn on
-prBoundary (189/0). Over that outline the global density of ``fdec`` lies
-within the PDK's limits on every layer by a KLayout measurement of the
-filled layout. The lane ``fdec_lane`` alone misses the TopMetal1 and
-TopMetal2 minimums, which the top meets over it. The chip needs no fill of
-its own over the block. The notch holds no fill, so the equalizer and the
-chip's fill around it must meet the density rules there, including the
-windows of 800 by 800 um that reach a few um into the block along the notch.
+prBoundary (189/0). Over that outline the global density of ``fdec`` meets
+every density rule of the PDK in the sign-off of 3bb43c9. The lane
+``fdec_lane`` alone misses the TopMetal1 and TopMetal2 minimums, which the
+top meets over it. The chip needs no fill of its own over the block. The
+notch holds no fill. The PDK's windows of 800 by 800 um that lie partly in
+the notch (13 of them on the grid of the block's bounding box, 48.5% to
+99.6% in the notch) fail the minimum coverage of Activ and Metal1 to Metal5
+at the block level, so the equalizer and the chip's fill in the notch must
+bring those windows to the PDK's minimum.
 
 The extraction of the SPEF views and of sign-off ignores fill: a SPEF
 extracted from the filled lane is the same as one from the lane without it.
@@ -395,4 +397,22 @@ credit is 0.377 ns at the slow corner and 0.154 ns at the fast corner, the
 flat hold with the credit less that without it. The chip's timing of the
 packet outputs must give this credit, for example as a smaller hold
 requirement on their output constraints, or it reports a hold miss of up to
-46 ps that the block does not have.
+46 ps that the block does not have. The shift mode has no timing model and
+was not compared, and the typical model was not compared with a flat top.
+
+10. Not Run
+===========
+
+The items below were not run, or not judged, for the views handed off.
+
+- The extracted SPEF leaves out the fill. Its effect on slack is bounded in
+  section 9.
+- The typical timing models were not compared with a flat top, and the
+  shift mode has no timing model.
+- The block has not given SIGNOFF PASS. The lane misses the TopMetal1 and
+  TopMetal2 minimums, which the top meets over it, and the top's windows
+  that lie in the notch miss the minimum coverage (section 9). The top's LVS
+  and its check of the hardened lane follow the lane's open result. Every
+  other sign-off check passed at both levels.
+- No chip-level check was run: the windows that reach into the notch, the
+  supply feed from the chip grid, and timing with the chip's constraints.
