@@ -38,6 +38,10 @@ second_signoff            lane    a4cc9c4     sign-off (PASS)     +0.925     0.0
 second_signoff            top     a4cc9c4     sign-off (PASS)     +1.536     0.000     +0.084    0    0            444,519
 top_clock_root, run 5     top     see record  sign-off, 4 groups  +0.826     0.000     +0.065    0    0
 top_clock_root, run 8     top     see record  sign-off, 4 groups  +1.821     0.000     +0.029    0    0
+top_drc, section 6        lane    3bb43c9     DRC, extra rules    n/a        n/a                      0            n/a
+top_drc, section 6        top     3bb43c9     DRC, extra rules    n/a        n/a                      0            n/a
+third_signoff             lane    3bb43c9     sign-off (OPEN)     +0.925     0.000     +0.103    0    0            313,410
+third_signoff             top     3bb43c9     sign-off (FAIL)     +1.821     0.000     +0.029    0    0            435,512
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -63,7 +67,9 @@ The records are:
 * ``top_drc.rst``: the kit's extra DRC rules run to the end on the lane and
   stopped by the time-out on two decks at the top, the configuration that
   leaves them out of make signoff, the antenna check across the lanes'
-  edges, and the top's first SIGNOFF PASS.
+  edges, and the top's first SIGNOFF PASS; then both levels' extra rules
+  passed on the filled layout of 3bb43c9 (section 6), with the
+  configurations in ``config/``.
 * ``second_signoff.rst``: ``make signoff`` of a4cc9c4 from a clean checkout,
   with SIGNOFF PASS at both levels and every project check passed (excerpts
   in ``lane_signoff_a4cc9c4.txt`` and ``top_signoff_a4cc9c4.txt``).
@@ -71,3 +77,8 @@ The records are:
   ``u_lane0`` and ``u_lane1`` with a shared trunk from the ``clk_sym`` pin,
   eight runs, the divider's control registers kept on the balanced tree,
   and the worst skew brought from 0.594 to 0.521 ns.
+* ``third_signoff.rst``: ``make signoff`` of 3bb43c9 from a clean checkout,
+  the first with fill, density rules, the outline goals and the new clock
+  root (excerpts in ``lane_signoff_3bb43c9.txt`` and
+  ``top_signoff_3bb43c9.txt``, crossing report in ``crossings_3bb43c9.txt``,
+  divider reset tables in ``divider_reset_3bb43c9.txt``).

@@ -6,110 +6,139 @@ deinterleaved and corrected by Chase decoders of the extended Hamming (64,57)
 code, then merged, descrambled, framed and turned into packets on a 128-bit
 valid/ready bus at 4.0 Gbit/s. Registers are reached in-band. The block is
 one top level, `fdec`, with four instances of the hardened lane partition
-`fdec_lane` and 20 two-port SRAMs.
+`fdec_lane` and 20 two-port SRAMs, in an L-shaped outline that leaves a
+notch for the equalizer.
 
 ![Routed top level: the L outline with the top band, lanes 2, 0 and 1 in a row and lane 3 under lane 2](doc/img/fdec_routed.png)
 
-Both levels are **signed off**. `make signoff` on a clean checkout of commit
-a4cc9c4 rebuilt both levels to GDS and gave **SIGNOFF PASS** for the lane
-(28 checks) and for the top (30 checks), and every project check passed:
-scan shift, four-state reset, divider restart, flat timing in both modes
-and corners, crossing skew and antennas across the lanes' edges (record
-`runs/second_signoff.rst`). The configured DRC of both levels leaves out the
-kit's extra rules, as a release run does at this size. Those rules passed on
-the lane in a run of their own, while at the top two of their six decks
-could not finish within the command's time-out. Density was not checked,
-and neither level has metal fill. These and the other open items are listed
-under Open below.
+Both levels are built from RTL to filled GDS and hand-off views by `make
+signoff`, and every project check passes. Neither level is signed off. The
+lane's sign-off is open on the kit's global TopMetal1 and TopMetal2 density
+minimums, which the top meets over the lanes. The top's fails on six
+density window rules, in windows that lie mostly in the notch, and on the
+LVS and level checks of the lane, which follow the lane's result. Every
+other sign-off check passed at both levels (record
+`runs/third_signoff.rst`). The open items are listed below.
 
 ## Targets and results
 
 Figures name the run and commit that produced them. Slack is at the slow
-corner with scan registers, 5% derates and the specification's uncertainty.
-Rows marked `make signoff` come from its run on a clean clone of a4cc9c4
-(record runs/second_signoff.rst), whose layouts and figures equal those of
-the first run on e7dac61 (record runs/signoff_flow.rst).
+corner for setup and the fast corner for hold, over both modes, with scan
+registers, 5% derates and the specification's uncertainty. "make signoff,
+3bb43c9" is the run on a clean clone of that commit (record
+`runs/third_signoff.rst`). No later commit changes the layout, so its
+figures stand for the head of the repository.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Payload throughput | at least 3,950 Mbit/s | 3,999 Mbit/s | `make signoff`, a4cc9c4 |
-| Latency, sample to output word | at most 1,200 clk_sym cycles | 1,087 | `make signoff`, a4cc9c4 |
-| Bench runs, top and lane | 12 of 12 pass | 12 of 12 at both levels | `make signoff`, a4cc9c4 |
-| Line and branch coverage | 90% each | top 100%, 99.7%; lane 100%, 100% | `make signoff`, a4cc9c4 |
-| Mutants caught, all and control, top | 85%, 70% | 90% (27 of 30), 75% | `make signoff`, a4cc9c4 |
-| Mutants caught, all and control, lane | 85%, 70% | 93.3% (28 of 30), 75% | `make signoff`, a4cc9c4 |
-| Gate-level bench from random starts, lane | every run | 24 of 24 | `make signoff`, a4cc9c4 |
-| Gate-level bench from random starts, top | every run | 24 of 24 | `make signoff`, a4cc9c4 |
+| Payload throughput | at least 3,950 Mbit/s | 3,999 Mbit/s | make signoff, 3bb43c9 |
+| Latency, sample to output word | at most 1,200 clk_sym cycles | 1,087 | make signoff, 3bb43c9 |
+| Bench runs, top and lane | 12 of 12 pass | 12 of 12 at both levels | make signoff, 3bb43c9 |
+| Line and branch coverage | 90% each | top 100%, 100%; lane 100%, 100% | make signoff, 3bb43c9 |
+| Mutants caught, all and control, top | 85%, 70% | 93.3% (28 of 30), 95% (19 of 20) | make signoff, 3bb43c9 |
+| Mutants caught, all and control, lane | 85%, 70% | 93.3% (28 of 30), 90% (18 of 20) | make signoff, 3bb43c9 |
+| Gate-level bench from random starts | every run | 24 of 24 at both levels | make signoff, 3bb43c9 |
 | Cells, lane (logic) | about 17,000 | 16,805 at 32 patterns | runs/first_count, 7c7a7e2 |
 | Cells, top (logic) | about 13,000 (plan) | 17,798 | runs/first_count, 7c7a7e2 |
-| Utilization at placement | 52% at start | lane 51.0%, band 51.6% | `make floorplan-report` in `make signoff`, a4cc9c4 |
-| Channels between partitions | at most 30 um | 24.96 and 26.46 um | `make floorplan-report` in `make signoff`, a4cc9c4 |
-| Outline | L of about 3,600 x 2,770 um (plan) | 7.331 mm2 in 3,585.6 x 2,835 um | `make floorplan-report` in `make signoff`, a4cc9c4 |
-| Lane setup and hold, all modes and corners | no negative slack | setup +0.925 ns, hold +0.103 ns | `make signoff`, a4cc9c4 |
-| Top setup and hold, all modes and corners | no negative slack | setup +1.536 ns, hold +0.084 ns | `make signoff`, a4cc9c4 |
-| Flat timing of both levels, func and shift, slow and fast | no negative slack | setup +1.425 ns, hold +0.038 ns worst | `make checks` in `make signoff`, a4cc9c4 |
-| Insertion, clk_sym pin to every register, slow | at most 5.1 ns (plan 2.5 ns) | 4.347 ns | `make checks` in `make signoff`, a4cc9c4 |
-| Skew across regions and on every crossing, slow and fast | at most 0.6 ns | 0.594 ns worst (slow) | `make checks` in `make signoff`, a4cc9c4 |
-| Lane static IR drop | 2.0% | 0.12% | `make signoff`, a4cc9c4 |
-| Top static IR drop | 1.0% | 0.43% | `make signoff`, a4cc9c4 |
-| Lane DRC, LVS, antennas, routing | clean | clean, with the kit's main and well rules; density not run | `make signoff`, a4cc9c4 |
-| Lane DRC, the kit's extra rules | clean | clean (862 rules) | `signoff run --only drc` with the extra rules, 25efaf5 (record top_drc) |
-| Top DRC, LVS, antennas, routing | clean, no waiver | clean, with the kit's main and well rules; density not run | `make signoff`, a4cc9c4 |
-| Top DRC, the kit's extra rules | clean, no waiver | decks 1, 2, 3 and 5 clean; decks 0 and 4 stopped by the 180-minute time-out | `signoff run --only drc`, 25efaf5 (record top_drc) |
-| Antennas across the lanes' edges, stricter deck | no marker | 0 markers | `make checks` in `make signoff`, a4cc9c4 |
-| Routed top netlist against the RTL, lanes as black boxes | equivalent | equivalent | `make check-equiv-top`, baeb912 on the layout of a4cc9c4 |
+| Die area, top (goal) | at most 10,200,000 um2 | 10,165,000 um2: L of 7.331 mm2 in 3,585.6 x 2,835 um | make signoff, 3bb43c9 |
+| Die area, lane (goal) | at most 1,380,000 um2 | 1,371,300 um2 | make signoff, 3bb43c9 |
+| Utilization at placement | 52% at start | lanes 51.0%, band 51.7% | make signoff, 3bb43c9 |
+| Channels between partitions | at most 30 um | 24.96 and 26.46 um | make signoff, 3bb43c9 |
+| Lane setup and hold, all modes and corners | no negative slack | setup +0.925 ns, hold +0.103 ns | make signoff, 3bb43c9 |
+| Top setup and hold, all modes and corners | no negative slack | setup +1.821 ns, hold +0.029 ns | make signoff, 3bb43c9 |
+| Flat timing of both levels, func and shift | no negative slack | setup +1.936 ns, hold +0.085 ns | make checks in make signoff, 3bb43c9 |
+| Insertion, clk_sym pin to every register, slow | at most 5.1 ns (plan 2.5 ns) | 4.283 ns | make checks in make signoff, 3bb43c9 |
+| Skew of each clock across regions and of every crossing | at most 0.6 ns (aim 0.55 ns) | 0.521 ns slow, 0.211 ns fast; 12 root paths listed as exceptions | crossing report `runs/crossings_3bb43c9.txt` |
+| Divider reset: clocks stop low, no runt, restart on one clk_sym edge | every divider state | 65 of 65 cases at zero delay, slow and fast | divider tables `runs/divider_reset_3bb43c9.txt` |
+| Static IR drop, lane | 2.0% | 0.11% | make signoff, 3bb43c9 |
+| Static IR drop, top | 1.0% | 0.31% | make signoff, 3bb43c9 |
+| Power, sign-off workload, typical | none | lane 19.2 mW, whole block 94.4 mW | make signoff, 3bb43c9 |
+| Lane DRC with density, LVS, antennas, routing | clean | clean but TM1.c (8.49%) and TM2.c (0%), open | make signoff, 3bb43c9 |
+| Top DRC with density, LVS, antennas, routing | clean, no waiver | clean but six density window rules in 13 windows that lie in the notch (open, tool); LVS open on the lanes' inside, which follows the lane | make signoff, 3bb43c9 |
+| The kit's extra DRC rules (862), both levels | clean | clean at both levels | `signoff run --only drc` with `runs/config/`, 3bb43c9 layout (record top_drc) |
+| Antennas across the lanes' edges, stricter deck | no marker | 0 markers | make checks in make signoff, 3bb43c9 |
+| Routed top netlist against the RTL | equivalent | equivalent | make checks in make signoff, 3bb43c9 |
+| Hand-off abstract: L outline, notch free | no shape in the notch | passes; four faulty copies fail | make handoff in make signoff, 3bb43c9 |
+| Top timing model against the flat top | within 2% of the period | within 0.15 ns at both corners | make checks in make signoff, 3bb43c9 |
+| `make ci` on an idle machine | under 20 minutes (aim) | 15.7 minutes while a density deck ran; not timed idle | clean clone of 3bc748a |
 
-## Status
+## Closed
 
-RTL freeze: the RTL is frozen at commit 7c7a7e2, the last commit that
-changed `rtl/`. Every run of this README's table was made on that RTL. From
-here on, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+- Specification, reference model and the full RTL with all 20 SRAMs. The
+  logic is frozen at 7c7a7e2. Commit ce5108b changed only the enable of a
+  simulation assertion, and the synthesized netlists of both levels stayed
+  the same.
+- The testbench: 12 runs at each level, coverage and mutants in CI. Each
+  surviving mutant has a verdict in the verification plan (Surviving
+  Mutants).
+- The flow of both levels from synthesis through scan, clock trees,
+  routing, routed ECO, fill, GDS and hand-off views, rebuilt by `make
+  signoff` from a clean checkout.
+- The clock root in the channel between `u_lane0` and `u_lane1`, with one
+  trunk from the `clk_sym` pin shared by every clock and region: worst skew
+  0.521 ns against the aim of 0.55 ns (record top_clock_root). Every path
+  between the root and the balanced trees is judged (checks README,
+  Timing), and the divider check asserts the divider's reset at
+  `top_phase_retime`.
+- Fill and density at both levels. Metal fill from Metal1 to TopMetal2,
+  Activ fill and decap cells (floorplan and clocking document, Fill); the
+  extracted parasitics leave the fill out, and its effect on slack is
+  bounded in the integration notes.
+- The kit's extra DRC rules, all six decks at both levels (record top_drc).
+- Hand-off views of both levels by `make handoff`, with the L abstract,
+  stand-alone constraints and the top's timing model checked, and the
+  integration notes.
 
-Closed: specification, reference model, full RTL with all 20 SRAMs (frozen,
-above), the testbench (12 runs at both levels, coverage and mutants in CI),
-constraints for both modes at both levels, and the flow from synthesis
-through scan, clock trees, routing, the routed ECOs, GDS and hand-off views
-at both levels, rebuilt by `make signoff` from a clean checkout. Both levels
-are signed off by that run (commit a4cc9c4), and the project's own checks
-all pass. The layout is identical across the three clean rebuilds made so
-far (e7dac61, 20d1f80, a4cc9c4).
+## Open
 
-Open:
+- **Lane density, TM1.c and TM2.c.** The lane alone has 8.49% TopMetal1
+  and no TopMetal2 against the kit's global minimum of 25%, while the top
+  has 38.3% and 26.2% over its L, the lanes included. The specification's
+  layer plan gives TopMetal2 to the top, and the top's straps cross the
+  lanes with gaps too narrow for fill, so the lane cannot meet TM2.c by
+  itself. TM1.c could be met by TopMetal1 fill of the lane's own outside the
+  columns of the top's signals, which is not built. Both rows stand in
+  `signoff/pending`, and the lane's sign-off is OPEN.
+- **The top's LVS of the lanes and its level check.** Both follow the lane's
+  open result, because the top takes a lane as clean only from a lane run
+  that passed. The lane's own LVS passed on the same GDS. The LVS item
+  stands in `signoff/pending`, which the run of 3bb43c9 did not yet hold, so
+  that run reported it as a failure.
+- **Density windows in the notch (tool).** The kit's deck places its windows
+  of 800 by 800 um on the top's bounding box. The 13 windows that fail the
+  minimum coverage of Activ and Metal1 to Metal5 lie 48.5% to 99.6% in the
+  notch, which is not the block's area. The six items stand in
+  `signoff/pending` with reasons that start with `tool:`. No own check
+  stands in for them yet: a trial that took each window over its part
+  inside the L still found the margin strips along the notch edge, 0.4% to
+  1.7% of a window, under 25% (record third_signoff). The chip must meet
+  those windows with the equalizer and its fill in the notch (integration
+  notes, Hand-off Views).
+- **Release 1.0** has not been made, because neither level gives SIGNOFF
+  PASS.
+- **Timing model of the top.** The hold of the packet outputs through the
+  model is -0.046 ns at the fast corner, because a model cannot hold the
+  credit for the clock path that the forwarded clock shares with the band
+  (0.154 ns). The flat top has +0.104 ns. The integration notes (Timing
+  Model) give the credit that the chip's timing must apply.
+- **Fill in the parasitics.** Extraction leaves the fill out. Timing with the
+  fill tied to ground, an upper bound, cost the top up to 56 ps of hold
+  (integration notes, Hand-off Views), less than every margin of the run.
+- **Mutants.** Two surviving mutants are not killed by the bench: the top's
+  on the reset of `pkt_phase` and the lane's on the reset of `decide`. The
+  verification plan (Surviving Mutants) gives the reason for each.
+- **`make ci` on an idle machine** has not been timed since its bench runs
+  went six at a time (15.7 minutes with one density deck running).
 
-- The kit's extra DRC rules are left out of the configured runs of both
-  levels (`[decks] extra_rules = false`), as a release run leaves them out
-  above 10,000 cells. Run on their own, they passed on the lane (862 rules,
-  69 minutes). At the top, four of their six decks found no marker, but
-  decks 0 (wells, implants, active, poly, contacts) and 4 (latch-up) were
-  stopped by the command's time-out after 180 minutes on one core each, so
-  those rules are unjudged over the band, the channels and the lanes' edges.
-  By the lane's times, they would need five to six hours (record top_drc).
-- Density was not checked at either level, and neither level has metal
-  fill. The integration notes (Hand-off Views) leave fill to the chip.
-- The clock skew limit is met with little margin: 0.594 ns against 0.6 ns,
-  with an insertion delay of about 4.35 ns against the plan's 2.5 ns
-  (floorplan and clocking document, section 6.3).
-- RTL runs of the bench from random register starts (the simulator's
-  random reset values, which the sign-off's RTL runs do not use) can fail
-  the output skid assertion at time 0, before any reset has acted: seeds 10,
-  26 and 34 of 60 tried, test align, repeated on 2026-12-21. The assertion
-  is disabled only while the reset is low, so it judges random start values
-  at the first clock edge. It is not a fault of the logic, and it is not
-  mended, since an RTL change after freeze for an assertion alone would
-  rebuild both levels. The gate-level runs hold no RTL assertions.
-- `make ci` takes longer than its aim of 20 minutes: 24 minutes on a clean
-  clone of baeb912 while two sign-off runs shared the machine, and 25
-  minutes on one of b041cb9 with the machine otherwise idle.
-- Each of the 15 mutants that survived the sign-off of a4cc9c4 has a verdict
-  in the verification plan (Surviving Mutants). The bench now kills eight,
-  and five are argued there to be unable to change an output. Two are not
-  killed. The top's mutant on the reset of pkt_phase acts only from a
-  power-up state out of step with the divider, which the RTL runs never
-  start from, and the lane's mutant on the reset of decide changes only lane
-  words that the top ignores.
+## Release
 
-## Layout
+No release has been made. Release 1.0 needs a `make signoff` on a clean
+checkout that gives SIGNOFF PASS at both levels, then `signoff run
+--release` at both levels, recorded in `runs/` with `runs/signoff.csv`
+renewed, and the commit tagged `v1.0`. The lane's density misses above keep
+both levels open, so that run has not been made.
+
+## Repository
 
 | Path | Contents |
 |---|---|
@@ -118,25 +147,25 @@ Open:
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, scan, power grid, placement, clock tree, routing, ECO, views and check scripts |
-| `checks/` | The project's own checks beside sign-off (scan shift, reset, divider, flat timing, crossings, antennas across the lanes' edges, top equivalence) |
+| `flow/` | Floorplan, scan, power grid, placement, clock tree, routing, ECO, fill, GDS merge, views and hand-off scripts |
+| `checks/` | The project's own checks beside sign-off (scan shift, reset, divider restart, flat timing, crossings, antennas across the lanes' edges, top equivalence, hand-off abstracts, top timing model) |
 | `tools/` | Everything that names a tool: commands, synthesis script, hooks, versions, log excerpts (see `tools/README.rst`) |
 | `signoff/` | Sign-off configuration of each level and the pending list |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs, a record of each run that decided something, the crossing report, the divider tables and the configurations of the extra-rule runs |
 
 ## Use
 
 The project needs the machine's EDA tools (synthesis, place and route,
-simulation, equivalence, OpenROAD, Verilator, KLayout) and the sign-off
-command `signoff`; `tools/README.rst` names them and the step each runs.
-Python 3 with its standard library runs the model.
+simulation, equivalence, OpenROAD, OpenSTA, Verilator, KLayout) and the
+sign-off command `signoff`. `tools/README.rst` names them, their versions
+and the step each runs. Python 3 with its standard library runs the model.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model check, bench, coverage and mutants at both levels, the lane's flow through placement with its checks, equivalence and early sign-off of both levels |
-| `make signoff` | Both levels from the sources to GDS and views, the floorplan report, `signoff run` on the lane and the top, the hand-off views, then `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Both levels from the sources to GDS, views and hand-off views, the floorplan report, then `signoff run` on the lane and the top beside `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lane`, `make top` | Synthesis through detailed placement, checks, timing and picture of one level |
-| `make lane-routed`, `make top-routed` | Clock trees, routing, ECO, GDS and views in `build/LEVEL/views/`, routed timing and picture |
+| `make lane-routed`, `make top-routed` | Clock trees, routing, ECO, fill, GDS and views in `build/LEVEL/views/`, routed timing and picture |
 | `make lane-signoff`, `make top-signoff` | The whole sign-off run of one level |
 | `make handoff` | The views of both routed levels for the chip in `build/handoff/fdec_lane/` and `build/handoff/fdec/`, each with `files.txt`, stand-alone constraints read back alone, and the abstracts checked against the outline |
 | `make checks` | The project's own checks on the newest netlists of both levels |
