@@ -80,10 +80,11 @@ figures stand for the head of the repository.
   between the root and the balanced trees is judged (checks README,
   Timing), and the divider check asserts the divider's reset at
   `top_phase_retime`.
-- Fill and density at both levels. Metal fill from Metal1 to TopMetal2,
-  Activ fill and decap cells (floorplan and clocking document, Fill); the
-  extracted parasitics leave the fill out, and its effect on slack is
-  bounded in the integration notes.
+- Fill at both levels: metal fill from Metal1 to TopMetal2, Activ fill and
+  decap cells (floorplan and clocking document, Fill). The extracted
+  parasitics leave the fill out, and its effect on slack is bounded in the
+  integration notes. The kit's density rules run in both sign-off
+  configurations; their misses are listed under Open.
 - The kit's extra DRC rules, all six decks at both levels (record top_drc).
 - Hand-off views of both levels by `make handoff`, with the L abstract,
   stand-alone constraints and the top's timing model checked, and the
