@@ -171,7 +171,9 @@ setup, in shift, and no hold. The margins of this run exceed those losses.
   this run's figures. The run of the first start did not finish.
 * ``make ci`` took 15 minutes 41 seconds on a clean clone of 3bc748a
   (CI's own environment, six bench runs at a time at each level), while the
-  top's density deck ran on one core. It was not timed on an idle machine.
+  top's density deck ran on one core, and 14 minutes 7 seconds on one of
+  d45c163 with one other process on one core. The machine was never wholly
+  idle for it.
 * The extracted parasitics leave out the fill (section 3).
 * The sign-off's RTL check of the top settles 32 compare points of the
   packet CRC by random simulation, as its note says; ``check-equiv-top``

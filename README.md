@@ -60,7 +60,7 @@ figures stand for the head of the repository.
 | Routed top netlist against the RTL | equivalent | equivalent | make checks in make signoff, 3bb43c9 |
 | Hand-off abstract: L outline, notch free | no shape in the notch | passes; four faulty copies fail | make handoff in make signoff, 3bb43c9 |
 | Top timing model against the flat top | within 2% of the period | within 0.15 ns at both corners | make checks in make signoff, 3bb43c9 |
-| `make ci` on an idle machine | under 20 minutes (aim) | 15.7 minutes while a density deck ran; not timed idle | clean clone of 3bc748a |
+| `make ci` on an idle machine | under 20 minutes (aim) | 14.1 minutes, with one other process on one core | clean clone of d45c163 |
 
 ## Closed
 
@@ -128,8 +128,6 @@ figures stand for the head of the repository.
 - **Mutants.** Two surviving mutants are not killed by the bench: the top's
   on the reset of `pkt_phase` and the lane's on the reset of `decide`. The
   verification plan (Surviving Mutants) gives the reason for each.
-- **`make ci` on an idle machine** has not been timed since its bench runs
-  went six at a time (15.7 minutes with one density deck running).
 
 ## Release
 
