@@ -292,11 +292,13 @@ TopMetal2   0.00%      26.24%     25% to 70%
 
 The rules on windows of 800 by 800 um (AFil.g2, AFil.g3, MnFil.h, MnFil.k)
 pass on the lane. At the top the window grid starts at the south-west
-corner of the bounding box and covers the notch as well. Every window that
-lies inside the L passes. The 13 windows that lie 48.5% to 99.6% in the
-notch fail the minimums of Activ and Metal1 to Metal5, since the deck
-counts the empty notch in their area. In the chip the equalizer and its
-fill in the notch complete those windows.
+corner of the bounding box and covers the notch as well, and each window is
+judged over its part inside the outline. Every window that lies wholly
+inside the L passes. The deck marks all 13 windows that the notch cuts, and
+in three of them the part inside the L, a margin strip 2.88 or 10.56 um
+wide along the notch edge that fill keeps 2 um from, holds less than 25%
+(down to 0.9% on Metal3). In the chip the equalizer and its fill in the
+notch complete those windows.
 
 The lane alone misses the TopMetal1 and TopMetal2 minimums (rules TM1.c and
 TM2.c), because it leaves both layers to the top. Its abstract keeps

@@ -250,11 +250,12 @@ prBoundary (189/0). Over that outline the global density of ``fdec`` meets
 every density rule of the PDK in the sign-off of 3bb43c9. The lane
 ``fdec_lane`` alone misses the TopMetal1 and TopMetal2 minimums, which the
 top meets over it. The chip needs no fill of its own over the block. The
-notch holds no fill. The PDK's windows of 800 by 800 um that lie partly in
-the notch (13 of them on the grid of the block's bounding box, 48.5% to
-99.6% in the notch) fail the minimum coverage of Activ and Metal1 to Metal5
-at the block level, so the equalizer and the chip's fill in the notch must
-bring those windows to the PDK's minimum.
+notch holds no fill. The PDK's density deck marks the 13 windows of 800 by
+800 um that the notch cuts on the grid of the block's bounding box. In
+three of them, which lie 98.3% to 99.6% in the notch, the part inside the
+block is a margin strip along the notch edge with less than 25% of Activ or
+Metal1 to Metal5 (down to 0.9% on Metal3). The equalizer and the chip's
+fill in the notch must bring those windows to the PDK's minimum.
 
 The extraction of the SPEF views and of sign-off ignores fill: a SPEF
 extracted from the filled lane is the same as one from the lane without it.
@@ -410,8 +411,8 @@ The items below were not run, or not judged, for the views handed off.
 - The typical timing models were not compared with a flat top, and the
   shift mode has no timing model.
 - The block has not given SIGNOFF PASS. The lane misses the TopMetal1 and
-  TopMetal2 minimums, which the top meets over it, and the top's windows
-  that lie in the notch miss the minimum coverage (section 9). The top's LVS
+  TopMetal2 minimums, which the top meets over it, and three of the top's
+  windows that the notch cuts miss the minimum coverage (section 9). The top's LVS
   and its check of the hardened lane follow the lane's open result. Every
   other sign-off check passed at both levels.
 - No chip-level check was run: the windows that reach into the notch, the

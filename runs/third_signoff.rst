@@ -120,34 +120,32 @@ TopMetal2 breaks the specification's layer plan and the lane's routing
 limit, and the top's setup slack fell to +0.684 ns, so it was not taken.
 
 On the top every global rule passed, TM1.c and TM2.c included, and so did
-every window that lies inside the L. The window rules of Activ and Metal1 to
-Metal5 (AFil.g2, M1Fil.h to M5Fil.h, at least 25% in any window of 800 by
-800 um) failed in 13 windows each. The deck places its windows on the
-bounding box, and each failing window lies 48.5% to 99.6% in the notch,
-which is not the block's area and which the specification leaves to the
-equalizer. No fill inside the outline can bring a window that is 99.6% in
-the notch to 25%, so these six items stand in ``signoff/pending`` as items
-that the command cannot judge on an L-shaped block (reasons that start with
-``tool:``, commit 39b5288). No own check stands in for them yet. A trial
-measurement, not committed, took each window of the deck's grid over its
-part inside the L. It passed the windows that are about half inside, and
-still found three windows below 25% on Metal3 and Metal5 and one on
-Activ, Metal1, Metal2 and Metal4. Those windows hold 0.4% to 1.7% of their
-area inside the L, a margin strip 2.88 or 10.56 um wide along the notch
-edge that fill keeps 2 um from. The failing windows are listed below.
+every window that lies wholly inside the L. The window rules of Activ and
+Metal1 to Metal5 (AFil.g2, M1Fil.h to M5Fil.h, at least 25% in any window
+of 800 by 800 um) failed in 13 windows each, the windows that the notch
+cuts. The deck takes each window's cover over its part inside the outline,
+and its report marks all 13, also those whose cover meets 25% (gap 0.000).
+Below 25% are only the windows whose part in the L is a margin strip along
+the notch edge, which fill keeps 2 um from, as the table shows. In the chip
+the equalizer and its fill in the notch complete these windows. The six
+items stand in ``signoff/pending`` with these figures. A first form of
+their rows (39b5288) took the deck to count the notch in each window's
+area and began with ``tool:``. The deck's own figures, read afterwards,
+show that it does not. A trial measurement, not committed, over each
+window's part inside the L gave the same figures.
 
-==================================  =====================  ==================
-Window, lower left (um)             Share in the notch     Result
-==================================  =====================  ==================
-(1200, 0)                           99.6%                  fails all six
-(1200, 400), (1600, 400),           98.3% to 98.7%         fail all six
-(2000, 400), (2400, 400),
-(2785.6, 400)
-(800, 0), (800, 400)                49.6%, 49.0%           fail all six
-(1200, 800), (1600, 800),           48.5% to 48.7%         fail all six
-(2000, 800), (2400, 800),
-(2785.6, 800)
-==================================  =====================  ==================
+==================  =============  ===============  =============================
+Window, lower left  Share in the   Part in the L    Cover in the L below 25%
+(um)                notch
+==================  =============  ===============  =============================
+(1200, 0)           99.6%          2,304 um2        Activ 3.6%, Metal1 2.1%,
+                                                    Metal2 15.7%, Metal3 0.9%,
+                                                    Metal4 23.9%, Metal5 16.9%
+(1200, 400)         98.3%          10,722 um2       Metal3 22.3%, Metal5 20.9%
+(1600, 400)         98.7%          8,448 um2        Metal3 24.97%, Metal5 21.7%
+Other ten           48.5% to       8,448 to         none (lowest 28.7%, Activ)
+                    98.7%          329,570 um2
+==================  =============  ===============  =============================
 
 3. Fill and Parasitics
 ======================

@@ -15,7 +15,7 @@ Both levels are built from RTL to filled GDS and hand-off views by `make
 signoff`, and every project check passes. Neither level is signed off. The
 lane's sign-off is open on the kit's global TopMetal1 and TopMetal2 density
 minimums, which the top meets over the lanes. The top's fails on six
-density window rules, in windows that lie mostly in the notch, and on the
+density window rules, in windows that the notch cuts, and on the
 LVS and level checks of the lane, which follow the lane's result. Every
 other sign-off check passed at both levels (record
 `runs/third_signoff.rst`). The open items are listed below.
@@ -54,7 +54,7 @@ figures stand for the head of the repository.
 | Static IR drop, top | 1.0% | 0.31% | make signoff, 3bb43c9 |
 | Power, sign-off workload, typical | none | lane 19.2 mW, whole block 94.4 mW | make signoff, 3bb43c9 |
 | Lane DRC with density, LVS, antennas, routing | clean | clean but TM1.c (8.49%) and TM2.c (0%), open | make signoff, 3bb43c9 |
-| Top DRC with density, LVS, antennas, routing | clean, no waiver | clean but six density window rules in 13 windows that lie in the notch (open, tool); LVS open on the lanes' inside, which follows the lane | make signoff, 3bb43c9 |
+| Top DRC with density, LVS, antennas, routing | clean, no waiver | clean but six density window rules in the 13 windows that the notch cuts (open); LVS open on the lanes' inside, which follows the lane | make signoff, 3bb43c9 |
 | The kit's extra DRC rules (862), both levels | clean | clean at both levels | `signoff run --only drc` with `runs/config/`, 3bb43c9 layout (record top_drc) |
 | Antennas across the lanes' edges, stricter deck | no marker | 0 markers | make checks in make signoff, 3bb43c9 |
 | Routed top netlist against the RTL | equivalent | equivalent | make checks in make signoff, 3bb43c9 |
@@ -105,16 +105,14 @@ figures stand for the head of the repository.
   that passed. The lane's own LVS passed on the same GDS. The LVS item
   stands in `signoff/pending`, which the run of 3bb43c9 did not yet hold, so
   that run reported it as a failure.
-- **Density windows in the notch (tool).** The kit's deck places its windows
-  of 800 by 800 um on the top's bounding box. The 13 windows that fail the
-  minimum coverage of Activ and Metal1 to Metal5 lie 48.5% to 99.6% in the
-  notch, which is not the block's area. The six items stand in
-  `signoff/pending` with reasons that start with `tool:`. No own check
-  stands in for them yet: a trial that took each window over its part
-  inside the L still found the margin strips along the notch edge, 0.4% to
-  1.7% of a window, under 25% (record third_signoff). The chip must meet
-  those windows with the equalizer and its fill in the notch (integration
-  notes, Hand-off Views).
+- **Density windows cut by the notch.** The kit's deck marks all 13 windows
+  of 800 by 800 um that the notch cuts, on the minimum cover of Activ and
+  Metal1 to Metal5. Inside the L ten of them meet 25%. Below it are the
+  margin strips along the notch edge, 2.88 and 10.56 um wide, in windows
+  that lie 98.3% to 99.6% in the notch (down to 0.9% on Metal3; record
+  third_signoff). The six items stand in `signoff/pending`. The chip must
+  complete those windows with the equalizer and its fill in the notch
+  (integration notes, Hand-off Views).
 - **Release 1.0** has not been made, because neither level gives SIGNOFF
   PASS.
 - **Timing model of the top.** The hold of the packet outputs through the
