@@ -5,6 +5,7 @@
 
 source flow/platform.tcl
 source flow/lane.tcl
+source flow/lane_routing.tcl
 
 read_db $build/5_detail_place.odb
 read_sdc $sdc_func
@@ -24,12 +25,7 @@ if {$corner ne "slow"} { exit }
 write_abstract_lef -bloat_occupied_layers $build/fdec_lane.lef
 
 # The lane routes up to Metal5, so those layers are closed over the whole
-# lane. TopMetal1 holds only the supply straps, which are pins of their own,
-# and stays open between them for the top's routes over the lane.
-set file [open $build/fdec_lane.lef]
-set text [read $file]
-close $file
-regsub {\n    LAYER TopMetal1 ;\n     RECT [^;]*;} $text {} text
-set file [open $build/fdec_lane.lef w]
-puts -nonewline $file $text
-close $file
+# lane. TopMetal1 and TopMetal2 are opened or closed in part as in the
+# routed lane's abstract.
+source flow/abstract_layers.tcl
+edit_abstract $build/fdec_lane.lef fdec_lane $abstract_open_layers $abstract_layer_boxes

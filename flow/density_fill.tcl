@@ -66,18 +66,25 @@ puts "decap cells in filler runs: $decaps"
 # three layers are filled first with 5 by 2 and 2 by 2 um shapes, 0.5 um
 # from wires (the kit asks for 0.42) and 0.6 um from other fill. The
 # platform's fill then takes the other layers and any room left.
+#
+# The platform's 10 by 5 um shapes, 4.9 um from wires, filled only 30% of
+# TopMetal1 between the lane's straps. The kit asks for 3 um from wires and
+# from other fill (TM1Fil.b, TM1Fil.c) and allows 10 by 10 um (TM1Fil.a1),
+# so TopMetal1 is filled first with those, 3.5 um from wires.
 
-# Rules of the first pass: layer, GDS number, widths and heights (um)
+# Rules of the first pass: layer, GDS number, widths and heights, spacing
+# to fill and to wires (um)
 set dense_fill {
-    Metal1    8  {5.0 2.0}  {2.0 2.0}
-    Metal2   10  {2.0 2.0}  {5.0 2.0}
-    Metal3   30  {5.0 2.0}  {2.0 2.0}
+    Metal1      8  {5.0 2.0}   {2.0 2.0}   0.6  0.5
+    Metal2     10  {2.0 2.0}   {5.0 2.0}   0.6  0.5
+    Metal3     30  {5.0 2.0}   {2.0 2.0}   0.6  0.5
+    TopMetal1 126  {10.0 5.0}  {10.0 5.0}  3.0  3.5
 }
 set entries {}
-foreach {layer number widths heights} $dense_fill {
+foreach {layer number widths heights to_fill to_wire} $dense_fill {
     lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
-        "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": 0.6, "space_to_non_fill": 0.5}}} \
-        $layer $number $layer [join $widths ", "] [join $heights ", "]]
+        "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
+        $layer $number $layer [join $widths ", "] [join $heights ", "] $to_fill $to_wire]
 }
 set file [open $build/density_fill.json w]
 puts $file "{\"layers\": {[join $entries ",\n"]},\n\"outline\": {\"layer\": 39, \"datatype\": 4}}"
@@ -91,6 +98,10 @@ density_fill -rules $platform/fill.json
 # ----------------------------------------------------------------------------
 
 set keep_out [lmap box $fill_keep_out { lmap value $box { ord::microns_to_dbu $value } }]
+set layer_keep_out {}
+foreach {layer boxes} $fill_layer_keep_out {
+    dict set layer_keep_out $layer [lmap box $boxes { lmap value $box { ord::microns_to_dbu $value } }]
+}
 set block_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_blocks} {
@@ -109,18 +120,48 @@ proc overlaps {rect boxes} {
     return 0
 }
 
-# Layers that the level leaves unfilled, fill outside the outline, and fill
-# over a hardened block on the layers that the block fills itself
+# Layers that the level leaves unfilled, fill outside the outline or in a
+# layer's own keep-out, and fill over a hardened block on the layers that
+# the block fills itself
 set removed 0
 foreach fill [$block getFills] {
     set layer [[$fill getTechLayer] getName]
     set rect  [$fill getRect]
     if {$layer ni $fill_layers || [overlaps $rect $keep_out]
+        || ([dict exists $layer_keep_out $layer] && [overlaps $rect [dict get $layer_keep_out $layer]])
         || ($layer ni $fill_over_blocks && [overlaps $rect $block_boxes])} {
         odb::dbFill_destroy $fill
         incr removed
     }
 }
+
+# ----------------------------------------------------------------------------
+# Metal under the straps of the level above
+# ----------------------------------------------------------------------------
+
+# These pieces are drawn in the GDS alone, as metal of no net, since the
+# level's own supply ends below their layer and fill may not touch the
+# straps that will cover them (TM2Fil.c).
+set tech_dbu [$block getDbUnitsPerMicron]
+set file [open $build/strap_copies.txt w]
+puts $file "# Written by flow/density_fill.tcl: layer and box (um) of metal of no net"
+foreach {layer width pitch start pair_step} $strap_copies {
+    lassign $die_area die_lx die_ly die_ux die_uy
+    lassign $core_area core_lx core_ly core_ux core_uy
+    set half  [expr {round($width * $tech_dbu / 2)}]
+    set step  [expr {round($pitch * $tech_dbu)}]
+    set pair  [expr {round($pair_step * $tech_dbu)}]
+    set limit [expr {round($core_uy * $tech_dbu)}]
+    set count 0
+    for {set centre [expr {round($start * $tech_dbu)}]} {$centre + $pair + $half <= $limit} {incr centre $step} {
+        foreach y [list $centre [expr {$centre + $pair}]] {
+            puts $file [format "%s %.3f %.3f %.3f %.3f" $layer $die_lx                 [expr {double($y - $half) / $tech_dbu}] $die_ux [expr {double($y + $half) / $tech_dbu}]]
+            incr count
+        }
+    }
+    puts "metal of no net on $layer: $count pieces"
+}
+close $file
 
 # ----------------------------------------------------------------------------
 # Report

@@ -48,9 +48,9 @@ set pins_north_span {840 1095}
 # Power grid
 # ----------------------------------------------------------------------------
 
-# TopMetal1 straps are the block's supply pins. They leave out the span over
-# the north pins, so that the top can route the signals of u_lane3 north over
-# u_lane2 on TopMetal1.
+# TopMetal1 straps are the block's supply pins. They leave out the column
+# over the north pins, so that the top can route the signals of u_lane3
+# north over u_lane2 on TopMetal1.
 set rail_width      0.44
 set m4_width        1.80
 set m4_pitch        50.40
@@ -60,7 +60,18 @@ set sram_m5_width   2.00
 set sram_m5_pitch   10.00
 set tm1_width       5.00
 set tm1_pitch       75.60
-set tm1_gap_span    {820 1170}
+set tm1_gap_span    {775.00 1170.24}
+
+# TopMetal2 belongs to the top, whose straps cross the lane every 33.285 um
+# per net. The lane height plus the channel below u_lane2 is 36 such
+# pitches, so both lane rows see the same phase: the first VSS strap lies
+# 11.70 um above the lane's origin and each VDD 16.64 um above a VSS. The
+# lane draws metal of no net in exactly those places, for the kit's
+# TopMetal2 density minimum (TM2.c), and the top's straps cover it.
+set tm2_width       5.00
+set tm2_pitch       33.285
+set tm2_start       11.70
+set tm2_pair_step   16.64
 
 # ----------------------------------------------------------------------------
 # Routing

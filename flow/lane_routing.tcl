@@ -44,18 +44,41 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 set filler_cells     {sg13g2_fill_2 sg13g2_fill_1}
 
-# Metal fill on the lane's own layers. TopMetal1 and TopMetal2 over the lane
-# carry the top's signals and supply straps, and are filled by the top.
-set fill_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Metal fill on the lane's own layers and on TopMetal1. TopMetal1 is filled
+# west of the column over the north pins, which the top keeps for its routes
+# and fills itself. The fill stays 7.5 um inside the outline and the column,
+# because the top's wires may run at the edge of the lane's obstruction and
+# the kit asks 3 um from fill to wires (TM1Fil.c).
+set fill_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set fill_blocks      {}
 set fill_over_blocks {}
 set fill_keep_out    {}
+
+lassign $die_area die_lx die_ly die_ux die_uy
+set tm1_column_lx    [lindex $tm1_gap_span 0]
+set fill_margin      7.5
+set fill_layer_keep_out [list TopMetal1 [list \
+    [list [expr {$tm1_column_lx - $fill_margin}] $die_ly $die_ux $die_uy] \
+    [list $die_lx $die_ly $die_ux [expr {$die_ly + $fill_margin}]] \
+    [list $die_lx [expr {$die_uy - $fill_margin}] $die_ux $die_uy] \
+    [list $die_lx $die_ly [expr {$die_lx + $fill_margin}] $die_uy]]]
+
+# TopMetal2 under the top's straps. The gaps between those straps are too
+# narrow for TopMetal2 fill, so the lane draws metal of no net where the
+# straps will lie, in the GDS alone: layer, width, pitch, first centre and
+# step to the second net's strap (um).
+set strap_copies     [list TopMetal2 $tm2_width $tm2_pitch $tm2_start $tm2_pair_step]
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-# The lane routes up to Metal5, and TopMetal1 holds only its supply straps,
-# which are pins of their own. TopMetal1 stays open between them for the
-# top's routes over the lane.
-set abstract_open_layers {TopMetal1}
+# The lane routes up to Metal5, so those layers are closed over the whole
+# lane. TopMetal2 is left open for the top's straps, which cover the lane's
+# metal of no net there. TopMetal1 is closed west of the column between the core's north
+# and south edges, but not over the supply pins, which take the top's vias.
+# It stays open in the column for the top's routes. The top's bridges to
+# u_lane3 end on the supply pins just outside the core.
+lassign $core_area core_lx core_ly core_ux core_uy
+set abstract_open_layers {TopMetal2}
+set abstract_layer_boxes [list TopMetal1 [list $die_lx $core_ly $tm1_column_lx $core_uy]]

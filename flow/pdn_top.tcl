@@ -38,7 +38,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal4    -width $m4_width  -pitch $m4_pitch  -offset [expr {$m4_pitch / 2}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset [expr {$tm2_pitch / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
+    -offset $tm2_start -spacing [expr {$tm2_pair_step - $tm2_width}]
 
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
@@ -48,7 +49,8 @@ add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 # ----------------------------------------------------------------------------
 
 # The top's TopMetal2 straps cross each lane's TopMetal1 supply pins, and
-# the lane grid adds only the vias between them
+# the lane grid adds only the vias between them. Over the lanes the straps
+# cover the lanes' TopMetal2 of no net.
 define_pdn_grid -name lane -macro -cells fdec_lane -voltage_domains CORE
 add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 

@@ -81,15 +81,28 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 
 set filler_cells     {sg13g2_fill_2 sg13g2_fill_1}
 
-# Metal fill. The lanes carry their own up to Metal5, so the top fills only
-# TopMetal1 and TopMetal2 over them. The notch gets none.
+# Metal fill. The lanes carry their own up to Metal5, TopMetal2 under the
+# top's straps and TopMetal1 fill west of the column that the top keeps for
+# its routes over them, so the top fills only TopMetal1 in that column of
+# each lane. The notch gets none.
 set fill_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set fill_blocks      {fdec_lane}
-set fill_over_blocks {TopMetal1 TopMetal2}
+set fill_over_blocks {TopMetal1}
 set fill_keep_out    [list [list $notch_x 0.0 $die_ux $notch_y]]
+
+# West edge of the lane's TopMetal1 column, in lane coordinates
+set lane_column_lx   775.00
+set lane_fill_boxes  {}
+foreach {name place} $lane_places {
+    lassign $place x y
+    lappend lane_fill_boxes [list $x $y [expr {$x + $lane_column_lx}] [expr {$y + $lane_height}]]
+}
+set fill_layer_keep_out [list TopMetal1 $lane_fill_boxes]
+set strap_copies     {}
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 set abstract_open_layers {}
+set abstract_layer_boxes {}

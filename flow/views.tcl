@@ -87,15 +87,9 @@ if {$corner ne "slow"} { exit }
 write_verilog $views/$design.v
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-# Layers that the level keeps free for the level above, such as TopMetal1
-# over the lane between its supply straps, are taken out of the closed
-# layers.
-set file [open $views/$design.lef]
-set text [read $file]
-close $file
-foreach layer $abstract_open_layers {
-    regsub "\n    LAYER $layer ;\n     RECT \[^;\]*;" $text {} text
-}
-set file [open $views/$design.lef w]
-puts -nonewline $file $text
-close $file
+# Layers that the level keeps free for the level above, such as TopMetal2
+# over the lane, are taken out of the closed layers. A layer that the level
+# above may use in part, such as TopMetal1 in the lane's column, is closed
+# by the level's own box instead.
+source flow/abstract_layers.tcl
+edit_abstract $views/$design.lef $design $abstract_open_layers $abstract_layer_boxes
