@@ -109,9 +109,7 @@ reason = "quasi-static configuration bit, sampled by each decoder once a codewor
 # The kit's extra rules run on one core, and one of their decks had not
 # finished on the lane after 40 minutes. They are left out, as a release run
 # leaves them out above 10,000 cells. The density rules run on the filled
-# layout. The lane misses the TopMetal1 and TopMetal2 minimums (TM1.c, TM2.c),
-# because the top routes and straps on both layers over the lane and fills
-# them there, so these two rules fail here and are met at the top.
+# layout, TopMetal2 of no net under the top's straps included.
 [decks]
 density     = true
 extra_rules = false
