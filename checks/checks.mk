@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-        check-antenna check-equiv-top check-lef-outline check-liberty-top
+        check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density
 
 CHECKS      := build/checks
 CHECK_HOOKS := tools/check_hooks.tcl
@@ -20,7 +20,7 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 checks:
 	@status=0; \
 	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-	             check-antenna check-equiv-top check-lef-outline check-liberty-top; do \
+	             check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -358,3 +358,24 @@ check-liberty-top:
 	        $(LIBERTY_OUT)/$$corner/ports_cycles.txt $(LIBERTY_OUT)/$$corner/table.txt --limit $(LIBERTY_LIMIT) || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Window density of the top inside its outline
+# ----------------------------------------------------------------------------
+
+# The kit's density deck counts the notch as empty in every window that the
+# notch cuts. The same windows and limits are taken here over the part of
+# each window inside prBoundary. The check first runs on a layout of its own
+# at 10% cover, which must fail.
+DENSITY_CHECK = $(or $(PYTHON_EXE),python3) checks/window_density.py
+
+check-window-density:
+	@echo "== window density of the top inside its outline"
+	$(call need,build/top/views/fdec.gds)
+	@mkdir -p $(CHECKS)/density
+	@$(DENSITY_CHECK) --write-probe $(CHECKS)/density/probe.gds probe
+	@if $(DENSITY_CHECK) $(CHECKS)/density/probe.gds probe > $(CHECKS)/density/probe.txt; then \
+	    echo "the density check passed its probe at 10% cover"; cat $(CHECKS)/density/probe.txt; exit 1; fi
+	@echo "probe at 10% cover: $$(grep -c 'FAIL$$' $(CHECKS)/density/probe.txt) rules failed, as expected"
+	@$(DENSITY_CHECK) --windows build/top/views/fdec.gds fdec > $(CHECKS)/density/fdec.txt; \
+	    status=$$?; cat $(CHECKS)/density/fdec.txt; exit $$status
