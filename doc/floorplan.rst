@@ -214,18 +214,28 @@ Level       Signal routing        Power grid
 fdec_lane   Metal1 to Metal5      Metal1 rails. Metal4 and Metal5 straps over the logic. Dense Metal5 straps over
                                   the SRAMs, joined to their Metal4 supply pins. TopMetal1 straps, which are the
                                   supply pins of the partition, with a strap-free column above the north pins.
+                                  TopMetal2 of no net in the places of the top's straps (section 5.1).
 fdec        Metal1 to TopMetal1   Metal1 rails in the band and the channels. Metal5 straps over the buffer SRAMs.
                                   TopMetal1 straps in the band. TopMetal2 straps over the whole outline, joined by
                                   vias to the TopMetal1 straps they cross.
 ==========  ====================  ================================================================================
 
 The TopMetal1 straps of the lane leave a column free above the north pins,
-from lane x 820 to the east edge. Over ``u_lane2`` this column carries the 40
-output and configuration nets of ``u_lane3`` to the band, which need about 130
-um at the TopMetal1 pitch of 3.28 um. All four lanes have the column, because
-they share one abstract, and the grid analysis of the lane includes the
-missing straps. The TopMetal2 straps of the top run horizontally across the
-column and connect to the lane straps on either side of it.
+from lane x 775 to the east edge. Over ``u_lane2`` this column carries the 43
+output, scan and configuration nets of ``u_lane3`` and ``u_lane2`` to the
+band, which need about 140 um at the TopMetal1 pitch of 3.28 um. All four
+lanes have the column, because they share one abstract, and the grid analysis
+of the lane includes the missing straps. West of the column the lane's
+abstract closes TopMetal1 between its supply pins, because the lane fills it
+there. The TopMetal2 straps of the top run horizontally across the column and
+connect to the lane straps on either side of it.
+
+The TopMetal2 straps of the top are 5 um wide and repeat every 33.285 um for
+each net. Over a lane they lie 11.70 um (VSS) and 28.34 um (VDD) above its
+origin and every 33.285 um from there, 35 for each net. The step between the
+two lane rows, the lane height plus the channel of 26.46 um, is 1,198.26 um
+or 36 pitches, so ``u_lane3`` and the upper row see the straps at the same
+offsets, and the lane can draw its TopMetal2 in those places (section 5.1).
 
 The channels carry the clock trunks, the resets, ``pkt_phase`` and the scan
 chains between the inner corner and the regions.
@@ -249,7 +259,9 @@ next to a logic cell breaks the Metal1 spacing rule M1.b. The lane takes
 
 Metal fill comes from the router's density fill in two passes. The first
 fills Metal1 to Metal3 with 5 by 2 um and 2 by 2 um shapes, 0.5 um from wires
-and 0.6 um from other fill. The second applies the flow platform's fill
+and 0.6 um from other fill, and TopMetal1 with 10 by 10 um and 5 by 5 um
+shapes, 3.5 um from wires and 3 um from other fill (PDK rules TM1Fil.a1,
+TM1Fil.b and TM1Fil.c). The second applies the flow platform's fill
 rules, 2 by 5 um shapes on Metal1 to Metal5 and 5 by 10 um shapes on
 TopMetal1 and TopMetal2, 1 um and 4.9 um from wires. The platform's rules
 alone left Metal1 to Metal3 of the lane between 27% and 32%. The GDS merge
@@ -257,24 +269,45 @@ adds Activ fill squares of 3.4 um and 1.4 um in the SRAM halos, the channels
 and the margins, with the spacings of the PDK's Activ fill rules, 2 um inside
 the outline and 2 um clear of the SRAMs and the lanes.
 
-The layers are shared between the levels as shown below. TopMetal1 and
-TopMetal2 over a lane carry the top's signals and supply straps, so the top
-fills them over the lanes as well. No fill shape is placed in the notch.
+The PDK's global minimums of TopMetal1 and TopMetal2 (rules TM1.c and TM2.c)
+apply to the lane's GDS on its own, although both layers over a lane serve
+the top. The lane therefore fills TopMetal1 west of its column and keeps
+that fill 7.5 um inside its outline and the column, so that the top's wires
+along the edge of the lane's obstruction stay 3 um from it. The top fills
+TopMetal1 over a lane only in the column, where its own routes run.
+
+TopMetal2 fill needs gaps of 14.8 um between the top's straps, and the gaps
+are 11.64 um. The lane therefore draws TopMetal2 rectangles of no net, 5 um
+wide across the whole lane, exactly in the places of the top's straps
+(section 5), in its GDS alone. They are no part of the lane's grid, whose
+supply pins stay on TopMetal1, and they are not in the abstract, which
+leaves TopMetal2 open. At the top each of them lies under a strap of one net
+and becomes part of it. The GDS merge reads them from ``strap_copies.txt``,
+which the density fill stage writes from the strap settings of the lane, and
+a strap of the top moved off those places would short VDD and VSS through
+them in the top's LVS. The top places no TopMetal2 fill over the lanes.
+
+The layers are shared between the levels as shown below. No fill shape is
+placed in the notch.
 
 =========  =====================================  =============================================
 Level      Layers filled                          Area
 =========  =====================================  =============================================
 fdec_lane  Activ (decap cells), Metal1 to Metal5  Whole core
+fdec_lane  TopMetal1                              West of the column, 7.5 um inside the outline
+fdec_lane  TopMetal2, no net                      Under the top's straps
 fdec       Activ (decap cells), Metal1 to Metal5  Band, channels and margins, outside the lanes
-fdec       TopMetal1, TopMetal2                   Whole outline, the lanes included
+fdec       TopMetal1                              Outside the lanes, and each lane's column
+fdec       TopMetal2                              Outside the lanes
 =========  =====================================  =============================================
 
 The GDS of each level carries its outline on prBoundary (189/0), so that the
 density rules measure the top over its L of 7.33 mm2 and not over its
 bounding box, which includes the notch. The global densities are listed
-below against the PDK's limits. The lane's come from its sign-off DRC. The
-top's were measured on its GDS over the same outline, and the top's
-sign-off of 3bb43c9 then passed every global rule.
+below against the PDK's limits. The lane's come from its sign-off DRC of the
+layout with TopMetal1 fill and TopMetal2 of no net. The top's are those of
+its sign-off of 3bb43c9, before that change, in which every global rule
+passed.
 
 ==========  =========  =========  ============
 Layer       fdec_lane  fdec       Limits
@@ -286,26 +319,25 @@ Metal2      37.76%     37.59%     35% to 60%
 Metal3      41.17%     40.39%     35% to 60%
 Metal4      37.88%     37.15%     35% to 60%
 Metal5      39.04%     37.21%     35% to 60%
-TopMetal1   8.49%      38.29%     25% to 70%
-TopMetal2   0.00%      26.24%     25% to 70%
+TopMetal1   33.77%     38.29%     25% to 70%
+TopMetal2   29.87%     26.24%     25% to 70%
 ==========  =========  =========  ============
 
 The rules on windows of 800 by 800 um (AFil.g2, AFil.g3, MnFil.h, MnFil.k)
 pass on the lane. At the top the window grid starts at the south-west
-corner of the bounding box and covers the notch as well, and each window is
-judged over its part inside the outline. Every window that lies wholly
-inside the L passes. The deck marks all 13 windows that the notch cuts, and
-in three of them the part inside the L, a margin strip 2.88 or 10.56 um
-wide along the notch edge that fill keeps 2 um from, holds less than 25%
-(down to 0.9% on Metal3). In the chip the equalizer and its fill in the
+corner of the bounding box and covers the notch as well. Every window that
+lies wholly inside the L passes. The PDK's deck decides each window with the
+area outside the outline counted as empty, because KLayout's density check
+takes no cover outside its boundary, so it marks all 13 windows that the
+notch cuts. Its report of the same windows gives the cover over each
+window's part inside the outline, and there 10 of the 13 meet 25% (gap
+0.000). In the other three the part inside the L is a margin strip 2.88 or
+10.56 um wide along the notch edge that fill keeps 2 um from, with less than
+25% (down to 0.9% on Metal3). In the chip the equalizer and its fill in the
 notch complete those windows.
 
-The lane alone misses the TopMetal1 and TopMetal2 minimums (rules TM1.c and
-TM2.c), because it leaves both layers to the top. Its abstract keeps
-TopMetal1 open between the lane's straps for the top's signals, and the top's
-TopMetal2 straps, 18.9 um apart, cross the row of lanes 2, 0 and 1 and
-``u_lane3`` at offsets 7.56 um apart, which leaves no room for TopMetal2 fill
-of the lane's own that would suit both. The two layers are met at the top.
+The lane meets the TopMetal1 and TopMetal2 minimums (rules TM1.c and TM2.c)
+on its own, with its TopMetal1 fill and its TopMetal2 of no net.
 
 6. Clocks
 =========

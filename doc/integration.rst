@@ -248,14 +248,19 @@ Activ fill, and metal fill from Metal1 to TopMetal2, as the floorplan and
 clocking document describes (Fill). The outline of the block is drawn on
 prBoundary (189/0). Over that outline the global density of ``fdec`` meets
 every density rule of the PDK in the sign-off of 3bb43c9. The lane
-``fdec_lane`` alone misses the TopMetal1 and TopMetal2 minimums, which the
-top meets over it. The chip needs no fill of its own over the block. The
-notch holds no fill. The PDK's density deck marks the 13 windows of 800 by
-800 um that the notch cuts on the grid of the block's bounding box. In
-three of them, which lie 98.3% to 99.6% in the notch, the part inside the
-block is a margin strip along the notch edge with less than 25% of Activ or
-Metal1 to Metal5 (down to 0.9% on Metal3). The equalizer and the chip's
-fill in the notch must bring those windows to the PDK's minimum.
+``fdec_lane`` meets them on its own as well, with TopMetal1 fill west of its
+column and TopMetal2 rectangles of no net under the top's straps, which the
+top's straps cover on one net each. The lane's GDS therefore holds
+TopMetal2 that its abstract does not show, and a level that places the lane
+must put its TopMetal2 straps exactly where the floorplan and clocking
+document gives them (Routing Layers and Power Grid). The chip needs no fill
+of its own over the block. The notch holds no fill. The PDK's density deck
+marks the 13 windows of 800 by 800 um that the notch cuts on the grid of the
+block's bounding box, because it counts the notch as empty. In three of
+them, which lie 98.3% to 99.6% in the notch, the part inside the block is a
+margin strip along the notch edge with less than 25% of Activ or Metal1 to
+Metal5 (down to 0.9% on Metal3). The equalizer and the chip's fill in the
+notch must bring those windows to the PDK's minimum.
 
 The extraction of the SPEF views and of sign-off ignores fill: a SPEF
 extracted from the filled lane is the same as one from the lane without it.
@@ -410,10 +415,9 @@ The items below were not run, or not judged, for the views handed off.
   section 9.
 - The typical timing models were not compared with a flat top, and the
   shift mode has no timing model.
-- The block has not given SIGNOFF PASS. The lane misses the TopMetal1 and
-  TopMetal2 minimums, which the top meets over it, and three of the top's
-  windows that the notch cuts miss the minimum coverage (section 9). The top's LVS
-  and its check of the hardened lane follow the lane's open result. Every
-  other sign-off check passed at both levels.
+- The top has not given SIGNOFF PASS. The PDK's density deck marks the 13
+  windows that the notch cuts, as it counts the notch as empty, and three
+  of them miss the minimum coverage also over their part inside the block
+  (section 9).
 - No chip-level check was run: the windows that reach into the notch, the
   supply feed from the chip grid, and timing with the chip's constraints.
