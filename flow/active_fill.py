@@ -30,11 +30,21 @@ WELL_EDGES = [
 ]
 
 # Squares of the kit's own filler first, then smaller ones for narrow gaps
-# (side and space, um)
-TILES = [(3.4, 1.6), (1.4, 1.0)]
+# (width, height and space, um)
+TILES = [(3.4, 3.4, 1.6), (1.4, 1.4, 1.0)]
 
 # Distance from the outline and from the cells kept out (um)
 MARGIN = 2.0
+
+# Along a notch in the outline the density windows that the notch cuts hold
+# only the margin strip, so fill comes to 0.15 um of the notch edges there,
+# in bars of the kit's minimum fill width (AFil.a1) along either edge. In the
+# top's 2.4 um margin a bar must keep 1.01 um (AFil.d) from the rows' NWell,
+# which reaches 0.24 um past the row end, and so fits only that close to the
+# edge. The block in the notch must keep its own front-end shapes clear of
+# the bars by the rest of each Activ fill rule.
+NOTCH_MARGIN = 0.15
+NOTCH_TILES = [(1.0, 3.4, 0.43), (3.4, 1.0, 0.43)]
 
 
 def fill_active(layout, top, keep_out_cells):
@@ -51,7 +61,10 @@ def fill_active(layout, top, keep_out_cells):
     outline = db.Region(top.shapes(layout.layer(*PR_BOUNDARY)))
     if outline.is_empty():
         outline.insert(top.bbox())
-    room = outline.sized(-um(MARGIN))
+    box = outline.bbox()
+    notch = db.Region(box) - outline
+    room = outline & db.Region(box.enlarged(-um(MARGIN), -um(MARGIN)))
+    room -= notch.sized(um(NOTCH_MARGIN))
     front = [layout.find_layer(*layer) for layer in (ACTIV, GATPOLY, NWELL)]
     has_front = {}
     cells = db.Region()
@@ -84,22 +97,29 @@ def fill_active(layout, top, keep_out_cells):
         well = flat(layer).merged()
         room -= well.sized(um(space)) - well.sized(-um(space))
 
-    # Tiles, each size in what the larger ones left
+    # Tiles, each size in what the larger ones left, then the bars in the
+    # strip along the notch that the outline margin leaves elsewhere
     fill_layer = layout.layer(*ACTIV_FILL)
     area = 0.0
-    for side, space in TILES:
-        tile = layout.create_cell(f"activ_fill_{side}")
-        box = db.Box(0, 0, um(side), um(side))
-        tile.shapes(fill_layer).insert(box)
-        pitch = um(side + space)
-        left = db.Region()
-        top.fill_region(room, tile.cell_index(), box, db.Vector(pitch, 0), db.Vector(0, pitch),
-                        None, left, db.Vector(um(space), um(space)))
-        room = left
-        for instance in top.each_inst():
-            if instance.cell_index == tile.cell_index():
-                for place in instance.cell_inst.each_trans():
-                    top.shapes(fill_layer).insert(box.transformed(place))
-                    area += side * side
-        layout.delete_cell(tile.cell_index())
+
+    def place(room, tiles):
+        nonlocal area
+        for width, height, space in tiles:
+            tile = layout.create_cell(f"activ_fill_{width}x{height}")
+            shape = db.Box(0, 0, um(width), um(height))
+            tile.shapes(fill_layer).insert(shape)
+            left = db.Region()
+            top.fill_region(room, tile.cell_index(), shape, db.Vector(um(width + space), 0),
+                            db.Vector(0, um(height + space)), None, left, db.Vector(um(space), um(space)))
+            room = left
+            for instance in top.each_inst():
+                if instance.cell_index == tile.cell_index():
+                    for trans in instance.cell_inst.each_trans():
+                        top.shapes(fill_layer).insert(shape.transformed(trans))
+                        area += width * height
+            layout.delete_cell(tile.cell_index())
+        return room
+
+    room = place(room, TILES)
+    place(room & notch.sized(um(MARGIN)), NOTCH_TILES)
     return area

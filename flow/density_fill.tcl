@@ -136,6 +136,72 @@ foreach fill [$block getFills] {
 }
 
 # ----------------------------------------------------------------------------
+# Notch edges
+# ----------------------------------------------------------------------------
+
+# The density windows that the notch cuts hold only a strip of the margin
+# along its edges, where fill crossing the notch edge was removed whole above.
+# The fill of Metal1 to Metal5 in the margins (notch_fill_areas) is redone in
+# two passes. Shapes of 2 um go first at the platform's 1.2 um spacing, which
+# keeps the open margin well below the kit's maximum window cover of 75%.
+# Shapes 1 um wide, the kit's minimum, then take the gaps between wires and
+# the narrow margin at the edge, 0.6 um from other fill as in the first pass.
+if {[info exists notch_fill_areas]} {
+    set notch_layers {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67}
+    set notch_boxes [lmap box $notch_fill_areas { lmap value $box { ord::microns_to_dbu $value } }]
+    foreach fill [$block getFills] {
+        if {[dict exists $notch_layers [[$fill getTechLayer] getName]] && [overlaps [$fill getRect] $notch_boxes]} {
+            odb::dbFill_destroy $fill
+        }
+    }
+
+    # Passes: widths, heights, space to fill and to wires (um)
+    set notch_passes {
+        {5.0 2.0}     {2.0 2.0}     1.2  0.5
+        {5.0 2.0 1.0} {1.0 1.0 1.0} 0.6  0.5
+    }
+    foreach {widths heights fill_space wire_space} $notch_passes {
+        set entries {}
+        dict for {layer number} $notch_layers {
+            lappend entries [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
+                "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
+                $layer $number $layer [join $widths ", "] [join $heights ", "] $fill_space $wire_space]
+        }
+        set file [open $build/notch_fill.json w]
+        puts $file "{\"layers\": {[join $entries ",\n"]},\n\"outline\": {\"layer\": 39, \"datatype\": 4}}"
+        close $file
+        foreach area $notch_fill_areas {
+            density_fill -rules $build/notch_fill.json -area $area
+        }
+    }
+
+    # The fill tool sees no block pins, so fill near a pin on the notch edge
+    # is taken out again.
+    set clearance [ord::microns_to_dbu 0.5]
+    set pin_boxes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend pin_boxes [[$box getTechLayer] getName] [list \
+                    [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+            }
+        }
+    }
+    set pin_removed 0
+    foreach fill [$block getFills] {
+        set layer [[$fill getTechLayer] getName]
+        set rect  [$fill getRect]
+        if {[dict exists $notch_layers $layer] && [dict exists $pin_boxes $layer]
+            && [overlaps $rect $notch_boxes] && [overlaps $rect [dict get $pin_boxes $layer]]} {
+            odb::dbFill_destroy $fill
+            incr pin_removed
+        }
+    }
+    puts "notch edge fill removed near pins: $pin_removed"
+}
+
+# ----------------------------------------------------------------------------
 # Metal under the straps of the level above
 # ----------------------------------------------------------------------------
 

@@ -97,8 +97,27 @@ foreach {name place} $lane_places {
     lassign $place x y
     lappend lane_fill_boxes [list $x $y [expr {$x + $lane_column_lx}] [expr {$y + $lane_height}]]
 }
-set fill_layer_keep_out [list TopMetal1 $lane_fill_boxes]
+
+# TopMetal fill keeps 3 um from the notch edges, the kit's spacing of that
+# fill to other metal (TM1Fil.c, TM2Fil.c), so the chip's TopMetal wires in
+# the notch may run up to the edge.
+set notch_bands [list \
+    [list [expr {$notch_x - 3.0}] 0.0 $notch_x [expr {$notch_y + 3.0}]] \
+    [list $notch_x $notch_y $die_ux [expr {$notch_y + 3.0}]]]
+set fill_layer_keep_out [list TopMetal1 [concat $lane_fill_boxes $notch_bands] TopMetal2 $notch_bands]
 set strap_copies     {}
+
+# Metal fill along the notch edges, redone after the keep-out in the margins
+# between the notch and the lanes. It stands 0.42 um inside the notch edges,
+# as the pins do, which is the kit's fill spacing to metal and to other fill
+# (MFil.c, M1Fil.b to M5Fil.b), so the equalizer's shapes, its fill and the
+# chip's wires to the pins may come up to the edge.
+set notch_fill_space 0.42
+set notch_fill_areas [list \
+    [list [round_um [expr {$notch_x - $notch_margin}]] $core_ly \
+          [round_um [expr {$notch_x - $notch_fill_space}]] [round_um [expr {$notch_y + $notch_margin}]]] \
+    [list [round_um [expr {$notch_x - $notch_fill_space}]] [round_um [expr {$notch_y + $notch_fill_space}]] \
+          $core_ux [round_um [expr {$notch_y + $notch_margin}]]]]
 
 # ----------------------------------------------------------------------------
 # Views
