@@ -269,6 +269,21 @@ adds Activ fill squares of 3.4 um and 1.4 um in the SRAM halos, the channels
 and the margins, with the spacings of the PDK's Activ fill rules, 2 um inside
 the outline and 2 um clear of the SRAMs and the lanes.
 
+Along the notch the density windows that the notch cuts hold only the
+margin strip of the L, 2.88 um wide on the west edge and 10.56 um on the
+north edge, so the fill comes closer to the notch edges there. In the
+notch margins (from the lanes to the notch) Metal1 to Metal5 are filled
+again after the keep-out, first with 2 um shapes 1.2 um apart and then with
+1 um shapes, the PDK's minimum width, 0.6 um apart, 0.5 um from wires and
+0.5 um from pins, up to 0.42 um from the notch edges (the fill spacing to
+metal and to other fill, MFil.c and M1Fil.b to M5Fil.b). Activ fill comes
+to 0.15 um of the notch edges, in bars of 1.0 by 3.4 um, because in the
+2.4 um west margin a bar must also keep 1.01 um (AFil.d) from the rows'
+NWell, which reaches 0.24 um past the row end. TopMetal1 and TopMetal2 fill
+keeps 3 um from the notch edges (TM1Fil.c, TM2Fil.c). The block in the notch
+must keep its shapes clear of this fill by the rest of each rule, as the
+integration notes give.
+
 The PDK's global minimums of TopMetal1 and TopMetal2 (rules TM1.c and TM2.c)
 apply to the lane's GDS on its own, although both layers over a lane serve
 the top. The lane therefore fills TopMetal1 west of its column and keeps
@@ -330,11 +345,11 @@ lies wholly inside the L passes. The PDK's deck decides each window with the
 area outside the outline counted as empty, because KLayout's density check
 takes no cover outside its boundary, so it marks all 13 windows that the
 notch cuts. Its report of the same windows gives the cover over each
-window's part inside the outline, and there 10 of the 13 meet 25% (gap
-0.000). In the other three the part inside the L is a margin strip 2.88 or
-10.56 um wide along the notch edge that fill keeps 2 um from, with less than
-25% (down to 0.9% on Metal3). In the chip the equalizer and its fill in the
-notch complete those windows.
+window's part inside the outline. ``check-window-density`` judges every
+window over that part, and with the fill along the notch edges every window
+passes. The lowest cover of a notch window is 27.66% (Metal3, window at
+1600, 400) on the top GDS of the commit that added that fill. In the chip
+the equalizer and its fill in the notch complete those windows.
 
 The lane meets the TopMetal1 and TopMetal2 minimums (rules TM1.c and TM2.c)
 on its own, with its TopMetal1 fill and its TopMetal2 of no net.

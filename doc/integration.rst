@@ -26,6 +26,23 @@ abstract. The abstract that the layout tool writes covers the whole bounding
 box, notch included, so the hand-off abstract is cut to the L and checked
 for this before it is handed off (section 9.1).
 
+The block's fill comes close to the notch edges, because the density
+windows that the notch cuts hold only a thin strip of the block (floorplan
+and clocking document, Fill). The block in the notch must therefore keep
+the distances below from the notch edges, which with the block's fill make
+up the PDK's fill spacings.
+
+=================================  ===================  ===========================
+Layer of the block in the notch    Distance from edge   Block's fill from the edge
+=================================  ===================  ===========================
+Activ and Activ fill               0.27 um              Activ fill at 0.15 um
+GatPoly, Cont                      0.95 um              Activ fill at 0.15 um
+NWell, nBuLay, TRANS               0.85 um              Activ fill at 0.15 um
+PWell:block                        1.35 um              Activ fill at 0.15 um
+Metal1 to Metal5, and their fill   none                 Metal fill at 0.42 um
+TopMetal1 and TopMetal2            none                 TopMetal fill at 3 um
+=================================  ===================  ===========================
+
 2. Clocks
 =========
 
@@ -256,11 +273,10 @@ must put its TopMetal2 straps exactly where the floorplan and clocking
 document gives them (Routing Layers and Power Grid). The chip needs no fill
 of its own over the block. The notch holds no fill. The PDK's density deck
 marks the 13 windows of 800 by 800 um that the notch cuts on the grid of the
-block's bounding box, because it counts the notch as empty. In three of
-them, which lie 98.3% to 99.6% in the notch, the part inside the block is a
-margin strip along the notch edge with less than 25% of Activ or Metal1 to
-Metal5 (down to 0.9% on Metal3). The equalizer and the chip's fill in the
-notch must bring those windows to the PDK's minimum.
+block's bounding box, because it counts the notch as empty. Over their part
+inside the block these windows meet the PDK's minimum (the project's check
+of window density). The equalizer and the chip's fill in the notch must
+bring the whole windows to the PDK's minimum.
 
 The extraction of the SPEF views and of sign-off ignores fill: a SPEF
 extracted from the filled lane is the same as one from the lane without it.
@@ -416,8 +432,7 @@ The items below were not run, or not judged, for the views handed off.
 - The typical timing models were not compared with a flat top, and the
   shift mode has no timing model.
 - The top has not given SIGNOFF PASS. The PDK's density deck marks the 13
-  windows that the notch cuts, as it counts the notch as empty, and three
-  of them miss the minimum coverage also over their part inside the block
-  (section 9).
+  windows that the notch cuts, as it counts the notch as empty (section 9).
+  The project's check judges them over their part inside the block.
 - No chip-level check was run: the windows that reach into the notch, the
   supply feed from the chip grid, and timing with the chip's constraints.
