@@ -177,7 +177,7 @@ build/lane/10_eco.odb build/lane/final.v &: build/lane/10_eco.stamp
 # the Activ fill.
 build/lane/11_density_fill.stamp: build/lane/10_eco.odb $(COMMON) flow/lane.tcl flow/lane_routing.tcl flow/density_fill.tcl FORCE
 	$(stamp)
-build/lane/11_density_fill.odb build/lane/final.def build/lane/strap_copies.txt &: build/lane/11_density_fill.stamp
+build/lane/11_density_fill.odb build/lane/final.def &: build/lane/11_density_fill.stamp
 	$(call layout,lane,density_fill,11_density_fill)
 
 lane-cts:          build/lane/6_cts.odb
@@ -200,10 +200,10 @@ LANE_ROUTED_VIEWS := build/lane/views/fdec_lane.lef build/lane/views/fdec_lane_s
 TOP_BLOCK_VIEWS := $(LANE_ROUTED_VIEWS)
 
 lane-gds: build/lane/views/fdec_lane.gds
-build/lane/views/fdec_lane.gds: build/lane/final.def build/lane/strap_copies.txt flow/gds_merge.py flow/active_fill.py
+build/lane/views/fdec_lane.gds: build/lane/final.def flow/gds_merge.py flow/active_fill.py
 	@echo "== lane GDS"
 	@mkdir -p $(@D)
-	@$(GDS_MERGE) --def build/lane/final.def --shapes build/lane/strap_copies.txt --top fdec_lane --out $@ --keep-out $(SRAM) > build/lane/gds_merge.log 2>&1 \
+	@$(GDS_MERGE) --def build/lane/final.def --top fdec_lane --out $@ --keep-out $(SRAM) > build/lane/gds_merge.log 2>&1 \
 	    || (tail -20 build/lane/gds_merge.log; exit 1)
 
 $(LANE_ROUTED_VIEWS) build/lane/views/fdec_lane.v &: build/lane/10_eco.odb flow/platform.tcl flow/lane.tcl flow/lane_routing.tcl flow/views.tcl flow/clock_report.tcl \
@@ -341,7 +341,7 @@ build/top/10_eco.odb build/top/final.v &: build/top/10_eco.stamp
 build/top/11_density_fill.stamp: build/top/10_eco.odb $(TOP_BLOCK_VIEWS) $(COMMON) flow/top.tcl flow/top_routing.tcl \
         flow/density_fill.tcl FORCE
 	$(stamp)
-build/top/11_density_fill.odb build/top/final.def build/top/strap_copies.txt &: build/top/11_density_fill.stamp
+build/top/11_density_fill.odb build/top/final.def &: build/top/11_density_fill.stamp
 	$(call layout,top,density_fill,11_density_fill)
 
 top-cts:          build/top/6_cts.odb
@@ -357,11 +357,11 @@ TOP_ROUTED_VIEWS := build/top/views/fdec.lef build/top/views/fdec_slow.lib build
                     build/top/views/fdec_typ.lib build/top/views/fdec_fast.lib
 
 top-gds: build/top/views/fdec.gds
-build/top/views/fdec.gds: build/top/final.def build/top/strap_copies.txt build/lane/views/fdec_lane.gds build/lane/views/fdec_lane.lef flow/gds_merge.py \
+build/top/views/fdec.gds: build/top/final.def build/lane/views/fdec_lane.gds build/lane/views/fdec_lane.lef flow/gds_merge.py \
         flow/active_fill.py
 	@echo "== top GDS"
 	@mkdir -p $(@D)
-	@$(GDS_MERGE) --def build/top/final.def --shapes build/top/strap_copies.txt --top fdec --out $@ --keep-out $(SRAM) fdec_lane \
+	@$(GDS_MERGE) --def build/top/final.def --top fdec --out $@ --keep-out $(SRAM) fdec_lane \
 	    --lef build/lane/views/fdec_lane.lef --gds build/lane/views/fdec_lane.gds \
 	    > build/top/gds_merge.log 2>&1 || (tail -20 build/top/gds_merge.log; exit 1)
 

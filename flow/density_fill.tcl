@@ -202,32 +202,48 @@ if {[info exists notch_fill_areas]} {
 }
 
 # ----------------------------------------------------------------------------
-# Metal under the straps of the level above
+# Fill between the straps of the level above
 # ----------------------------------------------------------------------------
 
-# These pieces are drawn in the GDS alone, as metal of no net, since the
-# level's own supply ends below their layer and fill may not touch the
-# straps that will cover them (TM2Fil.c).
-set tech_dbu [$block getDbUnitsPerMicron]
-set file [open $build/strap_copies.txt w]
-puts $file "# Written by flow/density_fill.tcl: layer and box (um) of metal of no net"
-foreach {layer width pitch start pair_step} $strap_copies {
+# The straps of the level above repeat in pairs. Each gap between two of
+# them, also those that reach past the outline, takes one row of fill
+# centred in it.
+if {[info exists gap_fill_layer]} {
+    set layer  [[ord::get_db_tech] findLayer $gap_fill_layer]
+    set half   [ord::microns_to_dbu [expr {$tm2_width / 2}]]
+    set pitch  [ord::microns_to_dbu $tm2_pitch]
+    set start  [ord::microns_to_dbu $tm2_start]
+    set pair   [ord::microns_to_dbu $tm2_pair_step]
+    set width  [ord::microns_to_dbu $gap_fill_width]
+    set length [ord::microns_to_dbu $gap_fill_length]
+    set space  [ord::microns_to_dbu $gap_fill_space]
+    set margin [ord::microns_to_dbu $gap_fill_margin]
     lassign $die_area die_lx die_ly die_ux die_uy
-    lassign $core_area core_lx core_ly core_ux core_uy
-    set half  [expr {round($width * $tech_dbu / 2)}]
-    set step  [expr {round($pitch * $tech_dbu)}]
-    set pair  [expr {round($pair_step * $tech_dbu)}]
-    set limit [expr {round($core_uy * $tech_dbu)}]
+    set lx [expr {[ord::microns_to_dbu $die_lx] + $margin}]
+    set ux [expr {[ord::microns_to_dbu $die_ux] - $margin}]
+    set ly [ord::microns_to_dbu $die_ly]
+    set uy [ord::microns_to_dbu $die_uy]
+
+    set centres {}
+    for {set k -1} {$start + $k * $pitch < $uy + $pitch} {incr k} {
+        lappend centres [expr {$start + $k * $pitch}] [expr {$start + $pair + $k * $pitch}]
+    }
+    set centres [lsort -integer $centres]
+
     set count 0
-    for {set centre [expr {round($start * $tech_dbu)}]} {$centre + $pair + $half <= $limit} {incr centre $step} {
-        foreach y [list $centre [expr {$centre + $pair}]] {
-            puts $file [format "%s %.3f %.3f %.3f %.3f" $layer $die_lx                 [expr {double($y - $half) / $tech_dbu}] $die_ux [expr {double($y + $half) / $tech_dbu}]]
+    foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+        set gap_ly [expr {$low + $half}]
+        set gap_uy [expr {$high - $half}]
+        set row_ly [expr {$gap_ly + ($gap_uy - $gap_ly - $width) / 2}]
+        set row_uy [expr {$row_ly + $width}]
+        if {$row_ly < $ly || $row_uy > $uy || $row_ly - $gap_ly < $space} continue
+        for {set x $lx} {$x + $width <= $ux} {incr x [expr {$length + $space}]} {
+            odb::dbFill_create $block 0 0 $layer $x $row_ly [expr {min($x + $length, $ux)}] $row_uy
             incr count
         }
     }
-    puts "metal of no net on $layer: $count pieces"
+    puts "fill between the straps on $gap_fill_layer: $count shapes"
 }
-close $file
 
 # ----------------------------------------------------------------------------
 # Report

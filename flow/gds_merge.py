@@ -20,7 +20,6 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--active-fill", action="store_true")
 parser.add_argument("--keep-out", nargs="+", default=[])
-parser.add_argument("--shapes")
 args = parser.parse_args()
 
 # Cell layouts
@@ -95,26 +94,6 @@ points = [db.Point(round(int(x) / units / layout.dbu), round(int(y) / units / la
           for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", corners)]
 outline = db.Polygon(db.Box(*points)) if len(points) == 2 else db.Polygon(points)
 top.shapes(layout.layer(*PR_BOUNDARY)).insert(outline)
-
-# Metal of no net from the flow, on each layer's drawing datatype
-if args.shapes:
-    drawing = {}
-    with open(args.map) as map_file:
-        for line in map_file:
-            fields = line.split()
-            if len(fields) == 4 and "NET" in fields[1].split(","):
-                drawing[fields[0]] = (int(fields[2]), int(fields[3]))
-    count = 0
-    with open(args.shapes) as shapes_file:
-        for line in shapes_file:
-            if not line.strip() or line.startswith("#"):
-                continue
-            name, *box = line.split()
-            if name not in drawing or len(box) != 4:
-                raise SystemExit(f"{args.shapes}: cannot read '{line.strip()}'")
-            top.shapes(layout.layer(*drawing[name])).insert(db.DBox(*map(float, box)))
-            count += 1
-    print(f"metal of no net: {count} shapes")
 
 if args.active_fill:
     area = fill_active(layout, top, args.keep_out)

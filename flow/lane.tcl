@@ -66,8 +66,8 @@ set tm1_gap_span    {775.00 1170.24}
 # per net. The lane height plus the channel below u_lane2 is 36 such
 # pitches, so both lane rows see the same phase: the first VSS strap lies
 # 11.70 um above the lane's origin and each VDD 16.64 um above a VSS. The
-# lane draws metal of no net in exactly those places, for the kit's
-# TopMetal2 density minimum (TM2.c), and the top's straps cover it.
+# lane fills TopMetal2 between those places, for the kit's TopMetal2 density
+# minimum (TM2.c).
 set tm2_width       5.00
 set tm2_pitch       33.285
 set tm2_start       11.70

@@ -63,19 +63,23 @@ set fill_layer_keep_out [list TopMetal1 [list \
     [list $die_lx [expr {$die_uy - $fill_margin}] $die_ux $die_uy] \
     [list $die_lx $die_ly [expr {$die_lx + $fill_margin}] $die_uy]]]
 
-# TopMetal2 under the top's straps. The gaps between those straps are too
-# narrow for TopMetal2 fill, so the lane draws metal of no net where the
-# straps will lie, in the GDS alone: layer, width, pitch, first centre and
-# step to the second net's strap (um).
-set strap_copies     [list TopMetal2 $tm2_width $tm2_pitch $tm2_start $tm2_pair_step]
+# TopMetal2 fill in the gaps of 11.64 um between the top's straps: one row
+# of 5.6 by 10 um shapes in each gap, 3.02 um from the straps and 3 um apart
+# (TM2Fil.a1, TM2Fil.b, TM2Fil.c), and 3 um inside the outline, beyond which
+# the top fills TopMetal2 of its own.
+set gap_fill_layer   TopMetal2
+set gap_fill_width   5.60
+set gap_fill_length  10.00
+set gap_fill_space   3.00
+set gap_fill_margin  3.00
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 # The lane routes up to Metal5, so those layers are closed over the whole
-# lane. TopMetal2 is left open for the top's straps, which cover the lane's
-# metal of no net there. TopMetal1 is closed west of the column between the core's north
+# lane. TopMetal2 is left open for the top's straps, which run in the gaps
+# between the lane's TopMetal2 fill rows. TopMetal1 is closed west of the column between the core's north
 # and south edges, but not over the supply pins, which take the top's vias.
 # It stays open in the column for the top's routes. The top's bridges to
 # u_lane3 end on the supply pins just outside the core.

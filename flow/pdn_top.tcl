@@ -50,7 +50,7 @@ add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 
 # The top's TopMetal2 straps cross each lane's TopMetal1 supply pins, and
 # the lane grid adds only the vias between them. Over the lanes the straps
-# cover the lanes' TopMetal2 of no net.
+# run between the rows of the lanes' TopMetal2 fill.
 define_pdn_grid -name lane -macro -cells fdec_lane -voltage_domains CORE
 add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 

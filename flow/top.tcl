@@ -129,10 +129,10 @@ set sram_m5_pitch   10.00
 set tm1_width       5.00
 set tm1_pitch       50.40
 
-# Each lane draws TopMetal2 of no net where the top's straps cross it. The
-# pitch divides the step between the lane rows, 1,198.26 um, into 36, so
-# that the top's straps fall on the same places of u_lane3 and of the upper
-# row. The first VSS strap lies 11.70 um above the origin of u_lane3, which
+# Each lane fills TopMetal2 between the places where the top's straps cross
+# it. The pitch divides the step between the lane rows, 1,198.26 um, into
+# 36, so that the top's straps fall on the same places of u_lane3 and of the
+# upper row. The first VSS strap lies 11.70 um above the origin of u_lane3, which
 # is the core's south edge, and each VDD 16.64 um above a VSS, as the lane
 # assumes.
 set tm2_width       5.00

@@ -81,8 +81,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 
 set filler_cells     {sg13g2_fill_2 sg13g2_fill_1}
 
-# Metal fill. The lanes carry their own up to Metal5, TopMetal2 under the
-# top's straps and TopMetal1 fill west of the column that the top keeps for
+# Metal fill. The lanes carry their own up to Metal5, TopMetal2 fill between
+# the top's straps and TopMetal1 fill west of the column that the top keeps for
 # its routes over them, so the top fills only TopMetal1 in that column of
 # each lane. The notch gets none.
 set fill_layers      {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -105,7 +105,6 @@ set notch_bands [list \
     [list [expr {$notch_x - 3.0}] 0.0 $notch_x [expr {$notch_y + 3.0}]] \
     [list $notch_x $notch_y $die_ux [expr {$notch_y + 3.0}]]]
 set fill_layer_keep_out [list TopMetal1 [concat $lane_fill_boxes $notch_bands] TopMetal2 $notch_bands]
-set strap_copies     {}
 
 # Metal fill along the notch edges, redone after the keep-out in the margins
 # between the notch and the lanes. It stands 0.42 um inside the notch edges,
