@@ -214,7 +214,7 @@ Level       Signal routing        Power grid
 fdec_lane   Metal1 to Metal5      Metal1 rails. Metal4 and Metal5 straps over the logic. Dense Metal5 straps over
                                   the SRAMs, joined to their Metal4 supply pins. TopMetal1 straps, which are the
                                   supply pins of the partition, with a strap-free column above the north pins.
-                                  TopMetal2 of no net in the places of the top's straps (section 5.1).
+                                  TopMetal2 fill between the places of the top's straps (section 5.1).
 fdec        Metal1 to TopMetal1   Metal1 rails in the band and the channels. Metal5 straps over the buffer SRAMs.
                                   TopMetal1 straps in the band. TopMetal2 straps over the whole outline, joined by
                                   vias to the TopMetal1 straps they cross.
@@ -235,7 +235,7 @@ each net. Over a lane they lie 11.70 um (VSS) and 28.34 um (VDD) above its
 origin and every 33.285 um from there, 35 for each net. The step between the
 two lane rows, the lane height plus the channel of 26.46 um, is 1,198.26 um
 or 36 pitches, so ``u_lane3`` and the upper row see the straps at the same
-offsets, and the lane can draw its TopMetal2 in those places (section 5.1).
+offsets, and the lane can fill TopMetal2 between those places (section 5.1).
 
 The channels carry the clock trunks, the resets, ``pkt_phase`` and the scan
 chains between the inner corner and the regions.
@@ -291,16 +291,17 @@ that fill 7.5 um inside its outline and the column, so that the top's wires
 along the edge of the lane's obstruction stay 3 um from it. The top fills
 TopMetal1 over a lane only in the column, where its own routes run.
 
-TopMetal2 fill needs gaps of 14.8 um between the top's straps, and the gaps
-are 11.64 um. The lane therefore draws TopMetal2 rectangles of no net, 5 um
-wide across the whole lane, exactly in the places of the top's straps
-(section 5), in its GDS alone. They are no part of the lane's grid, whose
-supply pins stay on TopMetal1, and they are not in the abstract, which
-leaves TopMetal2 open. At the top each of them lies under a strap of one net
-and becomes part of it. The GDS merge reads them from ``strap_copies.txt``,
-which the density fill stage writes from the strap settings of the lane, and
-a strap of the top moved off those places would short VDD and VSS through
-them in the top's LVS. The top places no TopMetal2 fill over the lanes.
+The top's TopMetal2 straps cross the lane with gaps of 11.64 um (section 5).
+The lane fills each gap, and the part below its first strap and above its
+last, with one row of 5.6 by 10 um shapes 3 um apart, 3.02 um from the
+straps and 3 um inside the outline (PDK rules TM2Fil.a1, TM2Fil.b and
+TM2Fil.c): 71 rows, 26.0% of the lane. The abstract leaves TopMetal2 open,
+so a level that places the lane must put its TopMetal2 straps exactly in
+those places, as the top does, and the top places no TopMetal2 fill over the
+lanes. A strap moved into a row would break TM2Fil.c in the top's DRC. An
+earlier form drew TopMetal2 of no net under the top's straps instead, and
+the sign-off's check of the lane's edge failed it at the top, with 280
+places where a strap touches the lane's inner metal.
 
 The layers are shared between the levels as shown below. No fill shape is
 placed in the notch.
@@ -310,7 +311,7 @@ Level      Layers filled                          Area
 =========  =====================================  =============================================
 fdec_lane  Activ (decap cells), Metal1 to Metal5  Whole core
 fdec_lane  TopMetal1                              West of the column, 7.5 um inside the outline
-fdec_lane  TopMetal2, no net                      Under the top's straps
+fdec_lane  TopMetal2                              Between the top's straps, 3 um inside the outline
 fdec       Activ (decap cells), Metal1 to Metal5  Band, channels and margins, outside the lanes
 fdec       TopMetal1                              Outside the lanes, and each lane's column
 fdec       TopMetal2                              Outside the lanes
@@ -320,7 +321,7 @@ The GDS of each level carries its outline on prBoundary (189/0), so that the
 density rules measure the top over its L of 7.33 mm2 and not over its
 bounding box, which includes the notch. The global densities are listed
 below against the PDK's limits. The lane's come from its sign-off DRC of the
-layout with TopMetal1 fill and TopMetal2 of no net. The top's are those of
+layout with TopMetal1 and TopMetal2 fill. The top's are those of
 its sign-off of 3bb43c9, before that change, in which every global rule
 passed.
 
@@ -352,7 +353,7 @@ passes. The lowest cover of a notch window is 27.66% (Metal3, window at
 the equalizer and its fill in the notch complete those windows.
 
 The lane meets the TopMetal1 and TopMetal2 minimums (rules TM1.c and TM2.c)
-on its own, with its TopMetal1 fill and its TopMetal2 of no net.
+on its own, with its TopMetal1 and TopMetal2 fill.
 
 6. Clocks
 =========

@@ -266,11 +266,11 @@ clocking document describes (Fill). The outline of the block is drawn on
 prBoundary (189/0). Over that outline the global density of ``fdec`` meets
 every density rule of the PDK in the sign-off of 3bb43c9. The lane
 ``fdec_lane`` meets them on its own as well, with TopMetal1 fill west of its
-column and TopMetal2 rectangles of no net under the top's straps, which the
-top's straps cover on one net each. The lane's GDS therefore holds
-TopMetal2 that its abstract does not show, and a level that places the lane
-must put its TopMetal2 straps exactly where the floorplan and clocking
-document gives them (Routing Layers and Power Grid). The chip needs no fill
+column and TopMetal2 fill between the places of the top's straps. The lane's
+GDS therefore holds TopMetal2 fill that its abstract does not show, and a
+level that places the lane must put its TopMetal2 straps exactly where the
+floorplan and clocking document gives them (Routing Layers and Power
+Grid). The chip needs no fill
 of its own over the block. The notch holds no fill. The PDK's density deck
 marks the 13 windows of 800 by 800 um that the notch cuts on the grid of the
 block's bounding box, because it counts the notch as empty. Over their part
