@@ -218,6 +218,8 @@ if {[info exists gap_fill_layer]} {
     set length [ord::microns_to_dbu $gap_fill_length]
     set space  [ord::microns_to_dbu $gap_fill_space]
     set margin [ord::microns_to_dbu $gap_fill_margin]
+    set tech   [ord::get_db_tech]
+    set grid   [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
     lassign $die_area die_lx die_ly die_ux die_uy
     set lx [expr {[ord::microns_to_dbu $die_lx] + $margin}]
     set ux [expr {[ord::microns_to_dbu $die_ux] - $margin}]
@@ -234,7 +236,9 @@ if {[info exists gap_fill_layer]} {
     foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
         set gap_ly [expr {$low + $half}]
         set gap_uy [expr {$high - $half}]
-        set row_ly [expr {$gap_ly + ($gap_uy - $gap_ly - $width) / 2}]
+        # Centred on the manufacturing grid: the gaps alternate between
+        # 11.640 and 11.645 um, and half of the spare 6.045 um is off it.
+        set row_ly [expr {$gap_ly + ($gap_uy - $gap_ly - $width) / 2 / $grid * $grid}]
         set row_uy [expr {$row_ly + $width}]
         if {$row_ly < $ly || $row_uy > $uy || $row_ly - $gap_ly < $space} continue
         for {set x $lx} {$x + $width <= $ux} {incr x [expr {$length + $space}]} {
