@@ -128,3 +128,48 @@ time before fill (4,129 s), and the top's deck 0 needed 52 minutes, far less
 than the five to six hours estimated in section 2. Why the runs of section
 1 took so much longer was not found. Sections 2 and 5 describe the layout
 before fill and are kept as they were.
+
+7. The Extra Rules on the Layout of 0de1211
+===========================================
+
+The lane's TopMetal1 and TopMetal2 fill and the top's fill along the notch
+edges changed the layout after section 6, so the extra rules ran again at
+both levels, in the project's own build, whose GDS and DEF of both levels
+equal those of the clean clone of record fourth_signoff. All runs were on
+2026-12-21 (UTC), with the configurations in ``runs/config/``.
+
+=======================================  =========  =============  =================================================
+Run                                      Commit     Time           Result
+=======================================  =========  =============  =================================================
+Lane, ``signoff run                      1349b04    21:06-21:31    FAIL, drc 3 of 4 items: rule
+runs/config/fdec_lane_extra_rules.toml                             topmetal2_filler_Offgrid, 12,960 markers
+--only drc -j 4``                                                  (below); no other rule marked
+Lane, the same with ``--only drc,lvs``   0de1211    21:45-22:06    PASS drc (3 of 3 items, 1,246 s) and lvs
+                                                                   (701 s); its report stood for the lane in the
+                                                                   top's run below
+Top, ``signoff run                       0de1211    22:10-22:55    **PASS**, 3 of 3 items, 2,703 s: no marker in
+runs/config/fdec_extra_rules.toml                                  any of the 862 rules; deck 0 took 45 minutes
+--only drc -j 4 -D                                                 on one core
+lane_signoff=build/lane/extra``
+=======================================  =========  =============  =================================================
+
+.. code-block:: text
+
+   fail rule/topmetal2_filler_Offgrid: 12960 of '3.1 topmetal2_filler_Offgrid:
+        topmetal2_filler layer is Offgrid (All features are on a drawing grid
+        of 5 nm)' at (1095.00, 1098.98) in fdec_lane, ...
+
+The gaps between the top's TopMetal2 straps alternate between 11.640 and
+11.645 um, and the fill stage centred each 5.6 um row in its gap, which put
+the rows of every second gap 2.5 nm off the manufacturing grid. 0de1211
+rounds the row's offset down to the grid. A count of the vertices of every
+shape in the top cell of each level's GDS off the 5 nm grid, a scratch
+script not kept, found 3,240 of the lane's 6,390 TopMetal2 fill shapes off
+it before the change and no shape at either level after it.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2703 s
+           note: black boxes, not checked inside: fdec_lane (passed in build/lane/extra/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
