@@ -320,23 +320,22 @@ fdec       TopMetal2                              Outside the lanes
 The GDS of each level carries its outline on prBoundary (189/0), so that the
 density rules measure the top over its L of 7.33 mm2 and not over its
 bounding box, which includes the notch. The global densities are listed
-below against the PDK's limits. The lane's come from its sign-off DRC of the
-layout with TopMetal1 and TopMetal2 fill. The top's are those of
-its sign-off of 3bb43c9, before that change, in which every global rule
-passed.
+below against the PDK's limits, from the sign-off DRC of each level in
+``make signoff`` of 0de1211 (record fourth_signoff), in which every global
+rule passed at both levels.
 
 ==========  =========  =========  ============
 Layer       fdec_lane  fdec       Limits
 ==========  =========  =========  ============
-Activ       39.42%     39.13%     35% to 55%
-GatPoly     23.57%     23.30%     15% minimum
-Metal1      41.35%     40.97%     35% to 60%
-Metal2      37.76%     37.59%     35% to 60%
-Metal3      41.17%     40.39%     35% to 60%
-Metal4      37.88%     37.15%     35% to 60%
-Metal5      39.04%     37.21%     35% to 60%
-TopMetal1   33.77%     38.29%     25% to 70%
-TopMetal2   29.87%     26.24%     25% to 70%
+Activ       39.42%     39.19%     35% to 55%
+GatPoly     23.57%     23.31%     15% minimum
+Metal1      41.35%     41.00%     35% to 60%
+Metal2      37.76%     37.57%     35% to 60%
+Metal3      41.17%     40.34%     35% to 60%
+Metal4      37.88%     37.40%     35% to 60%
+Metal5      39.04%     37.37%     35% to 60%
+TopMetal1   33.77%     46.63%     25% to 70%
+TopMetal2   26.02%     49.17%     25% to 70%
 ==========  =========  =========  ============
 
 The rules on windows of 800 by 800 um (AFil.g2, AFil.g3, MnFil.h, MnFil.k)
@@ -349,7 +348,9 @@ notch cuts. Its report of the same windows gives the cover over each
 window's part inside the outline. ``check-window-density`` judges every
 window over that part, and with the fill along the notch edges every window
 passes. The lowest cover of a notch window is 27.66% (Metal3, window at
-1600, 400) on the top GDS of the commit that added that fill. In the chip
+1600, 400). The deck's own report in ``make signoff`` of 0de1211 gives the
+same figures for the 78 windows it marks (13 windows on six rules), from
+27.66% to 52.87%, each with a gap of 0.000. In the chip
 the equalizer and its fill in the notch complete those windows.
 
 The lane meets the TopMetal1 and TopMetal2 minimums (rules TM1.c and TM2.c)

@@ -140,12 +140,12 @@ Packets leave on ``pkt_data`` with ``pkt_valid`` and are held until
 ``clk_pkt_out``, with the delays given in the interface document (Top Level
 Ports) and a minimum output delay of 0 ns. The receiver must capture on the
 rising edge of ``clk_pkt_out`` and not on a clock of its own. The forwarded
-edge leaves the block about when the band's registers are clocked, 4.5 to
-5.0 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.8 to
-2.0 ns at the fast corner, and before the outputs switch, which gives the
-receiver its hold margin (0.36 ns at the slow corner and 0.10 ns at the fast
-corner). These figures are those of the routed block of 3bb43c9, timed as in
-section 9.2.
+edge leaves the block shortly after the band's registers are clocked, 5.1
+to 5.6 ns after the ``clk_sym`` edge at the pin at the slow corner and 2.1
+to 2.3 ns at the fast corner, and before the outputs switch, which gives
+the receiver its hold margin (0.30 ns at the slow corner and 0.08 ns at the
+fast corner). These figures are those of the routed block of 0de1211, timed
+as in section 9.2.
 
 Data packets leave as they were on the line, with ``pkt_type`` on
 each word and ``pkt_empty`` and ``pkt_error`` on the ``pkt_eop`` word.
@@ -188,16 +188,16 @@ the chip grid up to those straps comes on top of it.
 
 The power and drop below come from the sign-off's workload, the sustained
 workload run of the testbench on the final netlist with extracted
-parasitics at the typical corner, in ``make signoff`` of 3bb43c9. The top's
+parasitics at the typical corner, in ``make signoff`` of 0de1211. The top's
 figure includes the four lanes, which it takes from the lane's own sign-off.
 
 =====================================  ==========  ==================
 Item                                   Power (mW)  Static drop
 =====================================  ==========  ==================
 fdec_lane, each                        19.2        0.11% (1.4 mV)
-fdec, own cells                        13.2
+fdec, own cells                        14.2
 fdec, own four SRAMs                   4.2
-fdec, whole block with four lanes      94.4        0.31% (3.8 mV)
+fdec, whole block with four lanes      95.4        0.38% (4.5 mV)
 =====================================  ==========  ==================
 
 8. Constraint Modes
@@ -264,7 +264,7 @@ The GDS of both levels carries its fill: decap cells in the runs of fillers,
 Activ fill, and metal fill from Metal1 to TopMetal2, as the floorplan and
 clocking document describes (Fill). The outline of the block is drawn on
 prBoundary (189/0). Over that outline the global density of ``fdec`` meets
-every density rule of the PDK in the sign-off of 3bb43c9. The lane
+every density rule of the PDK in the sign-off of 0de1211. The lane
 ``fdec_lane`` meets them on its own as well, with TopMetal1 fill west of its
 column and TopMetal2 fill between the places of the top's straps. The lane's
 GDS therefore holds TopMetal2 fill that its abstract does not show, and a
@@ -332,7 +332,7 @@ with ``-reference_pin`` counts from the clock arrival at the named register,
 the register whose arrival is nearest the mean of its clock at both corners,
 and not from the ideal clock edge at the pin. The arrivals are those of the
 routed top after the clock edge at its clock pin, early and late with the
-5% derate. They were computed on the hand-off views of the layout of 3bb43c9
+5% derate. They were computed on the hand-off views of the layout of 0de1211
 by ``flow/reference_arrivals.tcl``, which OpenSTA runs from the project
 root once for each mode and corner (``MODE=func CORNER=slow sta -no_init
 -exit flow/reference_arrivals.tcl``). The edge is taken at the pin without
@@ -341,17 +341,17 @@ With the driving cell of those constraints on ``clk_sym`` the arrivals of
 func come out about 0.05 ns later at the slow corner and 0.02 ns later at the
 fast corner.
 
-===============================  ===========  ===========================================  ==============  ==============
-Ports                            Clock        Counted from                                 Slow (ns)       Fast (ns)
-===============================  ===========  ===========================================  ==============  ==============
-Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane0_sym_retime$_DFF_PP0_/CLK``  3.609 to 3.997  1.530 to 1.693
-Scan ports on clk_dec            clk_dec      ``u_resets.lane0_dec_retime$_DFF_PP0_/CLK``  3.680 to 4.085  1.526 to 1.692
-Scan ports on clk_pkt            clk_pkt      ``u_buffer.marks[104][0]$_DFFE_PP0P_/CLK``   3.708 to 4.121  1.485 to 1.648
-Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin               4.464 to 4.956  1.810 to 2.006
+===============================  ===========  =============================================  ==============  ==============
+Ports                            Clock        Counted from                                   Slow (ns)       Fast (ns)
+===============================  ===========  =============================================  ==============  ==============
+Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane1_sym_retime$_DFF_PP0_/CLK``    4.238 to 4.703  1.778 to 1.970
+Scan ports on clk_dec            clk_dec      ``u_resets.u_dec_sync.stage1$_DFF_PP0_/CLK``   4.230 to 4.712  1.791 to 1.990
+Scan ports on clk_pkt            clk_pkt      ``u_output.pkt_data[17]$_DFFE_PP0P_/CLK``      4.234 to 4.725  1.738 to 1.932
+Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin                 5.053 to 5.631  2.079 to 2.309
 Resets                           clk_sym      Ideal edge at the pin, bounded by
                                               set_max_delay -ignore_clock_latency
-All ports in shift               scan_clk     ``u_merge.blk_data[118]$_DFF_PP0_/CLK``      3.696 to 4.099  1.489 to 1.649
-===============================  ===========  ===========================================  ==============  ==============
+All ports in shift               scan_clk     ``u_framer.frm_data[10]$_DFF_PP0_/CLK``        4.381 to 4.869  1.805 to 2.001
+===============================  ===========  =============================================  ==============  ==============
 
 A tool that does not take ``-reference_pin`` must add the arrival itself. An
 input delay then takes the late arrival for its maximum and the early one for
@@ -394,7 +394,7 @@ Inputs on clk_dec, clk_pkt    Setup uncertainty of the clock of the far register
 With these, every port agrees with the flat top within 0.15 ns, 2% of the
 ``clk_sym`` period, at both corners. The worst differences at the slow
 corner are shown below, from ``make checks`` in ``make signoff`` of
-3bb43c9, and at the fast corner none exceeds 0.066 ns. The flat figures
+0de1211, and at the fast corner none exceeds 0.069 ns. The flat figures
 leave out the credit for clock paths that the port's two registers share in
 the block, which a model cannot hold either.
 
@@ -402,24 +402,24 @@ the block, which a model cannot hold either.
 Ports           Count  Flat setup  Model       Worst setup      Flat hold   Model       Worst hold
                        (ns)        setup (ns)  difference (ns)  (ns)        hold (ns)   difference (ns)
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
-Samples         84     1.937       1.947       +0.010           0.389       0.378       -0.011
-Resets          3      6.994       6.978       -0.016
-pkt_ready       1      7.016       7.026       +0.009           1.471       1.461       -0.010
-Packet outputs  139    15.704      15.687      -0.020           -0.014      -0.004      +0.010
-scan_in         20     2.365       2.359       -0.140           0.620       0.721       +0.125
-scan_out        20     2.037       2.022       +0.100           0.807       0.691       -0.121
+Samples         84     1.919       1.928       +0.010           0.412       0.402       -0.011
+Resets          3      6.981       6.965       -0.016
+pkt_ready       1      7.879       7.888       +0.009           1.403       1.393       -0.010
+Packet outputs  139    15.594      15.577      -0.018           -0.146      -0.140      +0.006
+scan_in         20     3.021       3.030       -0.143           0.632       0.622       +0.129
+scan_out        20     1.817       1.801       +0.100           1.040       0.922       -0.121
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
 
 The hold of the packet outputs shows the cost of that credit. Through the
-model it is -0.004 ns at the slow corner and -0.046 ns at the fast corner,
-while the flat top with the credit has 0.363 ns and 0.104 ns (section 5).
+model it is -0.140 ns at the slow corner and -0.090 ns at the fast corner,
+while the flat top with the credit has 0.303 ns and 0.082 ns (section 5).
 The forwarded clock and the band's registers share most of their clock path
 from the pin, and a timer that times the model cannot see that path. The
-credit is 0.377 ns at the slow corner and 0.154 ns at the fast corner, the
+credit is 0.449 ns at the slow corner and 0.176 ns at the fast corner, the
 flat hold with the credit less that without it. The chip's timing of the
 packet outputs must give this credit, for example as a smaller hold
 requirement on their output constraints, or it reports a hold miss of up to
-46 ps that the block does not have. The shift mode has no timing model and
+140 ps that the block does not have. The shift mode has no timing model and
 was not compared, and the typical model was not compared with a flat top.
 
 10. Not Run
