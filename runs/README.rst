@@ -42,6 +42,13 @@ top_drc, section 6        lane    3bb43c9     DRC, extra rules    n/a        n/a
 top_drc, section 6        top     3bb43c9     DRC, extra rules    n/a        n/a                      0            n/a
 third_signoff             lane    3bb43c9     sign-off (OPEN)     +0.925     0.000     +0.103    0    0            313,410
 third_signoff             top     3bb43c9     sign-off (FAIL)     +1.821     0.000     +0.029    0    0            435,512
+top_drc, section 7        lane    1349b04     DRC, extra rules    n/a        n/a                      12,960       n/a
+top_drc, section 7        lane    0de1211     DRC, extra rules    n/a        n/a                      0            n/a
+top_drc, section 7        top     0de1211     DRC, extra rules    n/a        n/a                      0            n/a
+fourth_signoff            lane    0de1211     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+fourth_signoff            top     0de1211     sign-off (OPEN)     +1.191     0.000     +0.072    0    0            441,527
+fourth_signoff, release   lane    0de1211     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
+fourth_signoff, release   top     0de1211     release (FAIL)      +1.191     0.000     +0.072    0    0            441,527
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -68,8 +75,9 @@ The records are:
   stopped by the time-out on two decks at the top, the configuration that
   leaves them out of make signoff, the antenna check across the lanes'
   edges, and the top's first SIGNOFF PASS; then both levels' extra rules
-  passed on the filled layout of 3bb43c9 (section 6), with the
-  configurations in ``config/``.
+  passed on the filled layout of 3bb43c9 (section 6) and, after the lane's
+  TopMetal2 fill was put on the manufacturing grid, on that of 0de1211
+  (section 7), with the configurations in ``config/``.
 * ``second_signoff.rst``: ``make signoff`` of a4cc9c4 from a clean checkout,
   with SIGNOFF PASS at both levels and every project check passed (excerpts
   in ``lane_signoff_a4cc9c4.txt`` and ``top_signoff_a4cc9c4.txt``).
@@ -82,3 +90,11 @@ The records are:
   root (excerpts in ``lane_signoff_3bb43c9.txt`` and
   ``top_signoff_3bb43c9.txt``, crossing report in ``crossings_3bb43c9.txt``,
   divider reset tables in ``divider_reset_3bb43c9.txt``).
+* ``fourth_signoff.rst``: ``make signoff`` of 0de1211 from a clean
+  checkout, with the lane's own TopMetal fill, SIGNOFF PASS of the lane and
+  the top OPEN only on the 'tool:' rows of the density windows that the
+  notch cuts, and the release runs of both levels (excerpts in
+  ``lane_signoff_0de1211.txt``, ``top_signoff_0de1211.txt``,
+  ``lane_release_0de1211.txt`` and ``top_release_0de1211.txt``, crossing
+  report in ``crossings_0de1211.txt``, divider reset tables in
+  ``divider_reset_0de1211.txt``).
