@@ -184,4 +184,6 @@ control 100; lane all 20, all 28, control 109 and control 110.
   run; their power, forwarded clock and timing model figures are taken
   from this run.
 * ``make ci`` passed on a clean clone of 0de1211 in CI's own environment in
-  15 minutes 47 seconds, while the top's two sign-off runs ran beside it.
+  15 minutes 47 seconds, while the top's two sign-off runs ran beside it,
+  and on one of 42cffb1, which records this run, in 13 minutes 57 seconds
+  on an otherwise idle machine.

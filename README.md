@@ -64,7 +64,7 @@ layout, so its figures stand for the head of the repository.
 | Routed top netlist against the RTL | equivalent | equivalent | make checks in make signoff, 0de1211 |
 | Hand-off abstract: L outline, notch free | no shape in the notch | passes; four faulty copies fail | make handoff in make signoff, 0de1211 |
 | Top timing model against the flat top | within 2% of the period | within 0.15 ns at both corners | make checks in make signoff, 0de1211 |
-| `make ci` | under 20 minutes (aim) | 15.8 minutes, beside two sign-off runs of the top; 14.1 minutes on d45c163 with one other process | clean clone of 0de1211 |
+| `make ci` on an idle machine | under 20 minutes (aim) | 14.0 minutes (15.8 beside two sign-off runs of the top, on 0de1211) | clean clone of 42cffb1 |
 
 ## Closed
 
