@@ -217,6 +217,74 @@ while {$target - [late_arrival [tree_driver $sym_tree]/X clk_sym slow] > $match_
 puts "clk_sym delay: $count buffers, [late_arrival [tree_driver $sym_tree]/X clk_sym slow] ns against clk_dec at $target ns"
 
 # ----------------------------------------------------------------------------
+# Lane trunks
+# ----------------------------------------------------------------------------
+
+# The lane clock pins are reached by chains of trunk buffers along the
+# channels (lane_trunk_points), each behind a buffer of its clock at the
+# root, and not by the tree builder, which balanced them against the top's
+# registers through up to 20 levels. The lanes' buffer at the root is taken
+# off its branch while the trees are built and hung on it again after, so
+# that the builder sees the top's registers alone.
+proc lane_trunk {tree clock} {
+    set block [ord::get_db_block]
+    set pins [lmap lane [dict keys $::lane_trunk_points] { string cat $lane/$clock }]
+    set head [insert_buffer -buffer_cell $::branch_cell -load_pins [get_pins $pins] \
+        -buffer_name ${clock}_lanes -net_name ${clock}_lanes -location [list $::root_x $::root_y]]
+    set_dont_touch $head
+    set head [get_full_name $head]
+    set nets [list [get_full_name [get_nets -of_objects [get_pins $head/X]]]]
+    dict for {lane points} $::lane_trunk_points {
+        foreach point $points {
+            set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins [get_pins $lane/$clock] \
+                -buffer_name ${clock}_[string map {u_ {}} $lane]_trunk \
+                -net_name ${clock}_[string map {u_ {}} $lane]_trunk -location $point]
+            set_dont_touch $buffer
+            lappend nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+        }
+    }
+    foreach net $nets { [$block findNet $net] setSigType CLOCK }
+    return $head
+}
+
+# The lanes of one clock are matched to their latest pin at the slow corner,
+# a buffer at a time in front of each early pin
+proc match_lanes {clock} {
+    set arrivals {}
+    foreach lane [dict keys $::lane_trunk_points] {
+        dict set arrivals $lane [late_arrival $lane/$clock $clock slow]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict for {lane arrival} $arrivals {
+        set count 0
+        while {$latest - [late_arrival $lane/$clock $clock slow] > $::match_step / 2} {
+            set pin [$::block findInst $lane]
+            lassign [[$pin findITerm $clock] getAvgXY] found x y
+            set buffer [insert_buffer -buffer_cell $::match_cell -load_pins [get_pins $lane/$clock] \
+                -buffer_name ${clock}_[string map {u_ {}} $lane]_match -net_name ${clock}_[string map {u_ {}} $lane]_match \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            set_dont_touch $buffer
+            [$::block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]] setSigType CLOCK
+            detailed_placement
+            estimate_parasitics -placement
+            incr count
+        }
+        puts "lane trunk $lane/$clock: [format %.3f [late_arrival $lane/$clock $clock slow]] ns at the pin after $count match buffers"
+    }
+}
+
+set lane_heads [dict create clk_sym [lane_trunk $sym_tree clk_sym] clk_dec [lane_trunk $dec_tree clk_dec]]
+detailed_placement
+estimate_parasitics -placement
+foreach clock {clk_sym clk_dec} { match_lanes $clock }
+dict for {clock head} $lane_heads {
+    set inst [$block findInst $head]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
@@ -366,27 +434,85 @@ foreach gate [get_cells -filter "ref_name == $clock_gate_cell" *] {
 # One family
 # ----------------------------------------------------------------------------
 
-# Each tree is balanced to the lanes' clock pins plus the lanes' own
-# latency, but the three trees end apart. The earlier trees get buffers at
-# their roots until each mean arrival at the slow corner is within half a
-# buffer of the latest. Routed, the band's leaf nets came out 0.26 and
-# 0.27 ns slower against the lanes than these estimates in two runs, and
-# every lane pin then took two or three balance buffers. The band is
-# therefore matched that much early.
+# The lanes' buffers go back onto their branches. Each clock then has two
+# groups of sinks, its lanes' registers (the mean arrival at the lane pins
+# plus the lanes' own latency) and the top's registers, and clk_pkt has the
+# band. The earlier groups get buffers at their roots until each mean
+# arrival at the slow corner is within half a buffer of the latest. Routed,
+# the band's leaf nets came out 0.26 and 0.27 ns slower against the lanes
+# than these estimates in two runs, so the band is matched that much early.
+dict for {clock head} $lane_heads {
+    set inst [$block findInst $head]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] connect [$block findNet [dict get [dict create clk_sym $sym_tree clk_dec $dec_tree] $clock]]
+    $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+
+set lane_latency {}
+foreach view [split $::env(BLOCK_VIEWS)] {
+    if {![string match *_latency_slow.txt $view]} continue
+    set file [open $view]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(clk_\w+)\s+([0-9.]+)} $line -> clock latency]} { dict set lane_latency $clock $latency }
+    }
+    close $file
+}
+foreach clock {clk_sym clk_dec} {
+    if {![dict exists $lane_latency $clock]} { error "cts_top: the lane's $clock latency was not found" }
+}
+
 set routed_offset [dict create clk_sym 0.0 clk_dec 0.0 clk_pkt 0.27]
-proc matched_latency {clock} {
+proc group_latency {group} {
+    lassign [split $group :] clock part
+    if {$part eq "lanes"} {
+        set total 0.0
+        foreach lane [dict keys $::lane_trunk_points] {
+            set total [expr {$total + [late_arrival $lane/$clock $clock slow]}]
+        }
+        return [expr {$total / [dict size $::lane_trunk_points] + [dict get $::lane_latency $clock]}]
+    }
     expr {[mean_clock_latency $clock slow] + [dict get $::routed_offset $clock]}
 }
+
+# A buffer ahead of a group: the lanes' buffer output, or the loads of the
+# branch net other than the lanes' buffer
+proc delay_group {group} {
+    lassign [split $group :] clock part
+    set tree [dict get $::trees $clock]
+    set head [expr {[dict exists $::lane_heads $clock] ? [dict get $::lane_heads $clock] : ""}]
+    if {$part eq "lanes"} {
+        set net [get_nets -of_objects [get_pins $head/X]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+    } else {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $tree] -filter "direction == input"] {
+            if {[get_full_name [get_cells -of_objects $pin]] ne $head} { lappend loads $pin }
+        }
+    }
+    set insts [lmap pin $loads { $::block findInst [get_full_name [get_cells -of_objects $pin]] }]
+    set held [lmap inst $insts { $inst isDoNotTouch }]
+    foreach inst $insts { $inst setDoNotTouch 0 }
+    set buffer [insert_buffer -buffer_cell $::match_cell -load_pins $loads \
+        -buffer_name ${clock}_${part}_delay -net_name ${clock}_${part}_delay -location [list $::root_x $::root_y]]
+    foreach inst $insts state $held { $inst setDoNotTouch $state }
+    set_dont_touch $buffer
+    [$::block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]] setSigType CLOCK
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set trees [dict create clk_sym $sym_tree clk_dec $dec_tree clk_pkt $pkt_tree]
+set groups {clk_sym:lanes clk_sym:top clk_dec:lanes clk_dec:top clk_pkt:band}
 set latest 0.0
-dict for {clock net} $trees { set latest [expr {max($latest, [matched_latency $clock])}] }
-dict for {clock net} $trees {
+foreach group $groups { set latest [expr {max($latest, [group_latency $group])}] }
+foreach group $groups {
     set count 0
-    while {$latest - [matched_latency $clock] > $match_step / 2} {
-        dict set trees $clock [delay_tree [dict get $trees $clock]]
+    while {$latest - [group_latency $group] > $match_step / 2} {
+        delay_group $group
         incr count
     }
-    puts "family match: $clock [format %.3f [mean_clock_latency $clock slow]] ns after $count buffers"
+    puts "family match: $group [format %.3f [group_latency $group]] ns after $count buffers"
 }
 
 rule_clock_trunks $trunk_width $trunk_spacing $trunk_bottom $trunk_top

@@ -33,6 +33,19 @@ set root_cells {
 }
 set divider_cells    {u_clocks.dec_level$_DFFE_PP0P_ u_clocks.pkt_level$_DFFE_PP0P_}
 
+# Trunks from the root to the lanes' clock pins, which stand on the lanes'
+# north edges near their east corners. Each runs along the channels through
+# a trunk buffer at each point, listed from the root outward, no two more
+# than about 480 um apart: lanes 0, 1 and 2 north up the u_lane0/u_lane1
+# channel and along the channel beneath the band, u_lane3 south to the
+# notch's north margin and west along it to the u_lane3/u_lane2 channel.
+set lane_trunk_points {
+    u_lane0 {{2390.0 2100.0}}
+    u_lane1 {{2390.0 2150.0} {2600.0 2394.0} {3000.0 2394.0} {3400.0 2394.0}}
+    u_lane2 {{2390.0 2150.0} {2150.0 2394.0} {1750.0 2394.0} {1350.0 2394.0}}
+    u_lane3 {{2390.0 1500.0} {2200.0 1200.0} {1800.0 1200.0} {1400.0 1200.0}}
+}
+
 # Registers clocked at the root tap (root_register_patterns), which are no
 # sinks of a tree
 proc root_registers {} {
