@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-        check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density
+        check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density check-fill-bound
 
 CHECKS      := build/checks
 CHECK_HOOKS := tools/check_hooks.tcl
@@ -20,7 +20,8 @@ CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 checks:
 	@status=0; \
 	for check in check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
-	             check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density; do \
+	             check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density \
+	             check-fill-bound; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -379,3 +380,47 @@ check-window-density:
 	@echo "probe at 10% cover: $$(grep -c 'FAIL$$' $(CHECKS)/density/probe.txt) rules failed, as expected"
 	@$(DENSITY_CHECK) --windows build/top/views/fdec.gds fdec > $(CHECKS)/density/fdec.txt; \
 	    status=$$?; cat $(CHECKS)/density/fdec.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Bound on the effect of metal fill on slack
+# ----------------------------------------------------------------------------
+
+# Each routed level is extracted with the shapes of its DEF's FILLS section
+# removed, and with them turned into metal of the ground net, which loads a
+# wire more than floating fill does, and is timed on both in each mode and
+# corner. The top sees the lanes through their timing views. The grounded
+# fill must raise the extracted capacitance, a DEF without fill fails, and
+# so does a negative slack. FILL_LANE_DEF and FILL_TOP_DEF name other DEFs.
+FILL_BOUND        := $(CHECKS)/fill_bound
+FILL_LANE_DEF     ?= build/lane/final.def
+FILL_TOP_DEF      ?= build/top/final.def
+FILL_BLOCK_VIEWS  := build/lane/views/fdec_lane.lef build/lane/views/fdec_lane_slow.lib \
+                     build/lane/views/fdec_lane_fast.lib
+FILL_BOUND_CHECK   = python3 checks/fill_bound.py
+
+check-fill-bound:
+	@echo "== bound on the effect of grounded metal fill on slack, both levels, modes and corners"
+	$(call need,$(FILL_LANE_DEF) $(FILL_TOP_DEF) $(FILL_BLOCK_VIEWS) $(LANE_SDC) $(TOP_SDC))
+	@rm -rf $(FILL_BOUND)
+	@mkdir -p $(FILL_BOUND)/results
+	@start=$$(date +%s); \
+	for level in lane top; do \
+	    case $$level in lane) design=fdec_lane; def=$(FILL_LANE_DEF); views=;; \
+	                    top)  design=fdec; def=$(FILL_TOP_DEF); views="$(FILL_BLOCK_VIEWS)";; esac; \
+	    LEVEL=$$level BUILD=$(FILL_BOUND) BLOCK_VIEWS="$$views" DEF=$$def OUT=$(FILL_BOUND) \
+	        $(PNR) checks/fill_extract.tcl > $(FILL_BOUND)/extract_$$level.log 2>&1 \
+	        || { echo "extraction of $$def failed"; tail -5 $(FILL_BOUND)/extract_$$level.log; exit 1; }; \
+	    $(FILL_BOUND_CHECK) capacitance $$design $(FILL_BOUND)/$${design}_nofill.spef \
+	        $(FILL_BOUND)/$${design}_asread.spef $(FILL_BOUND)/$${design}_fill.spef \
+	        $(FILL_BOUND)/$${design}_capacitance.txt || exit 1; \
+	    for mode in func shift; do for corner in slow fast; do for state in nofill fill; do \
+	        name=$${level}_$${mode}_$${corner}_$$state; \
+	        LEVEL=$$level MODE=$$mode CORNER=$$corner BUILD=$(FILL_BOUND) BLOCK_VIEWS="$$views" DEF=$$def \
+	            SPEF=$(FILL_BOUND)/$${design}_$$state.spef RESULT=$(FILL_BOUND)/results/$$name.txt \
+	            $(PNR) checks/fill_timing.tcl > $(FILL_BOUND)/results/$$name.log 2>&1 \
+	            || { echo "timing of $$name failed"; tail -5 $(FILL_BOUND)/results/$$name.log; exit 1; }; \
+	        grep -E "^$$design $$mode $$corner: " $(FILL_BOUND)/results/$$name.log | sed "s/$$/ ($$state)/"; \
+	    done; done; done; \
+	done; \
+	$(FILL_BOUND_CHECK) table $(FILL_BOUND) $(FILL_LANE_DEF) $(FILL_TOP_DEF); status=$$?; \
+	echo "run time $$(( $$(date +%s) - start )) s"; exit $$status
