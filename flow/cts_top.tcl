@@ -174,6 +174,30 @@ foreach {name clock} $lockups {
 set sym_tree [split_branch u_clocks.u_sym_mux.u_cell/X clk_sym $root_names]
 set dec_tree [split_branch u_clocks.u_dec_mux.u_cell/X clk_dec {}]
 set pkt_tree [split_branch u_clocks.u_pkt_mux.u_cell/X clk_pkt {u_clocks.u_pkt_out_buf.u_cell}]
+
+# The reset synchronizer of clk_pkt and its retiming register stand at the
+# inner corner beside the reset pins, 1.2 mm south of the band. On the band's
+# tree they pulled every band register to 14 or 15 levels, since the builder
+# balanced the band against the long way to them. They hang on a buffer of
+# their own at the root, which is off its branch while the trees are built.
+set corner_sinks {}
+foreach pin [get_pins -of_objects [get_nets $pkt_tree] -filter "direction == input"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[ord::dbu_to_microns [lindex [$inst getLocation] 1]] < $band_reach_y} { lappend corner_sinks $pin }
+}
+set corner_head ""
+if {[llength $corner_sinks]} {
+    set corner_head [get_full_name [insert_buffer -buffer_cell $match_cell -load_pins $corner_sinks \
+        -buffer_name clk_pkt_corner -net_name clk_pkt_corner -location [list $root_x $root_y]]]
+    set_dont_touch [get_cells $corner_head]
+    set corner_tree [get_full_name [get_nets -of_objects [get_pins $corner_head/X]]]
+    set inst [$block findInst $corner_head]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    $inst setDoNotTouch 1
+    puts "clk_pkt corner: [llength $corner_sinks] sinks on their own buffer"
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -293,6 +317,7 @@ dict for {clock head} $lane_heads {
 # to the lanes' registers. The nets behind the clock gates are listed too,
 # since a net that the list leaves out gets no tree at all.
 set tree_nets [list $sym_tree $dec_tree $pkt_tree]
+if {$corner_head ne ""} { lappend tree_nets $corner_tree }
 foreach gate [get_cells -filter "ref_name == $clock_gate_cell" *] {
     lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
@@ -434,17 +459,24 @@ foreach gate [get_cells -filter "ref_name == $clock_gate_cell" *] {
 # One family
 # ----------------------------------------------------------------------------
 
-# The lanes' buffers go back onto their branches. Each clock then has two
-# groups of sinks, its lanes' registers (the mean arrival at the lane pins
-# plus the lanes' own latency) and the top's registers, and clk_pkt has the
-# band. The earlier groups get buffers at their roots until each mean
-# arrival at the slow corner is within half a buffer of the latest. Routed,
-# the band's leaf nets came out 0.26 and 0.27 ns slower against the lanes
-# than these estimates in two runs, so the band is matched that much early.
+# The lanes' and the corner's buffers go back onto their branches. Each
+# clock then has two groups of sinks, its lanes' registers (the mean arrival
+# at the lane pins plus the lanes' own latency) and the top's registers, and
+# clk_pkt has the band and the corner. The earlier groups get buffers at
+# their roots until each mean arrival at the slow corner is within half a
+# buffer of the latest. Each group counts with what routing added to it in
+# a run with the lane trunks: 0.14 to 0.18 ns on the trunks and 0.26 to
+# 0.27 ns on the builder's trees.
 dict for {clock head} $lane_heads {
     set inst [$block findInst $head]
     $inst setDoNotTouch 0
     [$inst findITerm A] connect [$block findNet [dict get [dict create clk_sym $sym_tree clk_dec $dec_tree] $clock]]
+    $inst setDoNotTouch 1
+}
+if {$corner_head ne ""} {
+    set inst [$block findInst $corner_head]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] connect [$block findNet $pkt_tree]
     $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
@@ -462,17 +494,23 @@ foreach clock {clk_sym clk_dec} {
     if {![dict exists $lane_latency $clock]} { error "cts_top: the lane's $clock latency was not found" }
 }
 
-set routed_offset [dict create clk_sym 0.0 clk_dec 0.0 clk_pkt 0.27]
+set routed_offset [dict create clk_sym:lanes 0.18 clk_dec:lanes 0.14 clk_sym:top 0.26 clk_dec:top 0.26 \
+    clk_pkt:band 0.27 clk_pkt:corner 0.26]
 proc group_latency {group} {
     lassign [split $group :] clock part
+    if {$part eq "corner"} {
+        return [expr {[mean_late_arrival [gated_clock_pins $::corner_head/X] clk_pkt slow] \
+            + [dict get $::routed_offset $group]}]
+    }
     if {$part eq "lanes"} {
         set total 0.0
         foreach lane [dict keys $::lane_trunk_points] {
             set total [expr {$total + [late_arrival $lane/$clock $clock slow]}]
         }
-        return [expr {$total / [dict size $::lane_trunk_points] + [dict get $::lane_latency $clock]}]
+        return [expr {$total / [dict size $::lane_trunk_points] + [dict get $::lane_latency $clock] \
+            + [dict get $::routed_offset $group]}]
     }
-    expr {[mean_clock_latency $clock slow] + [dict get $::routed_offset $clock]}
+    expr {[mean_clock_latency $clock slow] + [dict get $::routed_offset $group]}
 }
 
 # A buffer ahead of a group: the lanes' buffer output, or the loads of the
@@ -481,13 +519,17 @@ proc delay_group {group} {
     lassign [split $group :] clock part
     set tree [dict get $::trees $clock]
     set head [expr {[dict exists $::lane_heads $clock] ? [dict get $::lane_heads $clock] : ""}]
-    if {$part eq "lanes"} {
+    if {$part eq "corner"} {
+        set net [get_nets -of_objects [get_pins $::corner_head/X]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+    } elseif {$part eq "lanes"} {
         set net [get_nets -of_objects [get_pins $head/X]]
         set loads [get_pins -of_objects $net -filter "direction == input"]
     } else {
         set loads {}
         foreach pin [get_pins -of_objects [get_nets $tree] -filter "direction == input"] {
-            if {[get_full_name [get_cells -of_objects $pin]] ne $head} { lappend loads $pin }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {$name ne $head && $name ne $::corner_head} { lappend loads $pin }
         }
     }
     set insts [lmap pin $loads { $::block findInst [get_full_name [get_cells -of_objects $pin]] }]
@@ -504,6 +546,7 @@ proc delay_group {group} {
 
 set trees [dict create clk_sym $sym_tree clk_dec $dec_tree clk_pkt $pkt_tree]
 set groups {clk_sym:lanes clk_sym:top clk_dec:lanes clk_dec:top clk_pkt:band}
+if {$corner_head ne ""} { lappend groups clk_pkt:corner }
 set latest 0.0
 foreach group $groups { set latest [expr {max($latest, [group_latency $group])}] }
 foreach group $groups {

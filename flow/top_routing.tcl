@@ -46,6 +46,9 @@ set lane_trunk_points {
     u_lane3 {{2390.0 1500.0} {2200.0 1200.0} {1800.0 1200.0} {1400.0 1200.0}}
 }
 
+# clk_pkt sinks below this line stand outside the band and its channel
+set band_reach_y    2300.0
+
 # Registers clocked at the root tap (root_register_patterns), which are no
 # sinks of a tree
 proc root_registers {} {
