@@ -12,7 +12,9 @@ its review and R10 to R13 in a later reading of the plan against the
 requirements. R14 came from the first synthesis, which changed the floorplan,
 and was reviewed the same way. R15 to R22 came from the review of the new
 clock plan, which moved the clock root into the channel between ``u_lane0``
-and ``u_lane1``, before it was built. Each was shown with a failing case and
+and ``u_lane1``, before it was built. R23 to R29 came from the review of
+the plan for shorter top trees, with the lane pins on trunks of their own
+and the band on six taps, against a routed trial of it. Each was shown with a failing case and
 is fixed in the specification or in the floorplan and clocking document, or
 the row gives the reason for no fix, and each is covered by the named run of
 the top-level testbench or by the named check.
@@ -151,4 +153,43 @@ R21  The root could not stand within 15 um: its          low       The site is s
 
 R22  The second attempt counted TopMetal1 tracks at      low       None. That attempt was not built.                   None.
      2.28 um, against the kit's 3.28 um.
+
+R23  The skew rows of the new budget added up to 0.55    medium    The group means and the routed balance step are     Crossing report of
+     ns, not the 0.50 ns given as their total. The                 one row, half a buffer, and the derate row takes    check-crossings, slow and
+     trial with six band taps reached 0.534 ns from                the longer unshared path (0.28 ns), for 0.50 ns     fast.
+     clk_dec in u_lane3 to clk_pkt, and 0.523 ns on                (Floorplan and Clocking, Insertion and Skew
+     clk_dec across the regions.                                   Budget). The taps were not kept (R25).
+
+R24  The insertion budget of 3.72 ns had no row for the  medium    A row for the balance buffer and the measured       Latency table of the crossing
+     routed balance buffer at the lane pins. Routed,               shared part give 3.85 ns, at most 4.0 ns. The       report, slow.
+     the pins came out at 2.61 to 2.79 ns against 2.50             earlier aim of 3.73 ns is not met.
+     ns, and the latest register at 3.972 ns.
+
+R25  The six taps did not hold the band to 0.10 ns of    medium    The band stays on one tree, without the three       Clock report after the tree;
+     physical skew. The far-west tap took 2,340 um and             clk_pkt registers at the inner corner, which have   clk_pkt rows of the crossing
+     six buffers, the clock gates were moved up before             a group of their own (record clock_growth,          report.
+     the taps were matched, and the routed balance                 attempts 2 and 5).
+     sees the band as one group. The band's spread rose
+     from 0.079 to 0.160 ns, clk_pkt skew from 0.342 to
+     0.424 ns.
+
+R26  With taps, clk_pkt_out came from a leaf of tap 3    medium    The taps were not kept, so the forwarded clock and  Routed func report after the
+     while the bus registers hung on taps 1 to 3, about            the bus registers share the band's tree. Func hold  shift edits; check-flat-timing;
+     1.2 ns of unshared clock, and pkt_data[57] had                is timed after the shift edits by the routed        sign-off timing.
+     -0.140 ns of hold before repair. The shift                    report, the flat check and the sign-off.
+     inverter pairs then take 0.47 to 0.55 ns of func
+     hold at the slow corner.
+
+R27  The plan had clk_sym arrive 0.03 ns after the       low       The hold need is stated from the measured fast      Fast hold columns of the
+     divided clocks at the fast corner. It arrives                 skew, about 0.22 ns with the 50 ps uncertainty.     crossing report.
+     first, up to 0.04 ns before them, and the worst
+     fast hold skew was 0.198 ns.
+
+R28  The flow set four taps where the plan had six, the  low       Lengths and gates corrected in the plan; the taps   Clock report after the tree.
+     trunk lengths to u_lane1 and u_lane2 were 1,731               are gone from the flow, and the trials that used
+     and 1,895 um against 1,704 and 1,868 um, and the              them are kept as a patch (runs/config).
+     plan counted the clock gates in the band groups.
+
+R29  The As Built figures and R1 quoted 3bb43c9.         low       Both give the figures of the release's sign-off     Crossing report of make
+                                                                   run.                                                signoff.
 ===  ==================================================  ========  ==================================================  ==============================

@@ -100,7 +100,8 @@ rows.
 
 The clock root (the scan multiplexers, the divider and its control
 registers) stands in its own site in the channel between ``u_lane0`` and
-``u_lane1``, 1.86 mm or less from the clock pins of every lane (section 6.1).
+``u_lane1``, 1.90 mm or less along the channels from the clock pins of every
+lane (section 6.1).
 A placement blockage keeps the site free until the clock trees. The reset
 synchronizers are placed in the rows around the inner corner. The retiming
 register of each lane reset and its ``scan_mode`` gate are top cells, placed
@@ -374,8 +375,8 @@ The root stands in a site of 21 rows (x 2,380.32 to 2,400.48, y 1,750.14 to
 placement blockage keeps free until the clock trees. Every route from it runs
 over rows, so each trunk can be buffered along its length, while the channel
 between ``u_lane2`` and ``u_lane0`` has none (section 2). From the site the
-clock pins of ``u_lane2`` and ``u_lane3`` are 1.86 and 1.85 mm away, those of
-``u_lane1`` 1.76 mm and those of ``u_lane0`` 0.67 mm.
+clock pins of ``u_lane2`` and ``u_lane3`` are 1.90 and 1.89 mm away along the
+lane trunks, those of ``u_lane1`` 1.73 mm and those of ``u_lane0`` 0.67 mm.
 
 The root holds the three scan multiplexers, both divider registers, the
 divided clocks' buffers, the counter's gates, the divider's reset gate and
@@ -393,58 +394,92 @@ hold and removal gain it. With the control registers at the root tap, the
 port budgets of the top, which count from the mean clock arrival at its own
 registers, were pulled 1.6 ns early (record top_clock_root).
 
-The trunks are listed below with their lengths along the channels from the
-root.
+Each clock leaves the root through a ``sg13g2_buf_16`` branch buffer. From
+the branches the sinks are reached in four kinds of group, so that the
+tree builder never balances groups of very different reach against each
+other:
 
-============================  ======================================================  ===========  ================
-Trunk                         Route                                                   Length (um)  Shared by
-============================  ======================================================  ===========  ================
-clk_sym pin to the root       Buffer beside the pin, east along the north margin      1,870        Every clock and
-                              of the notch, north up the u_lane0/u_lane1 channel                   region
-u_lane3 clock pins            South to the north margin, west along it to the         1,850        One clock
-                              u_lane3/u_lane2 channel
-u_lane2 clock pins            North to the channel beneath the band, west along it    1,860        One clock
-u_lane1 clock pins            North to the channel beneath the band, east along it    1,760        One clock
-u_lane0 clock pins            North to the channel beneath the band                   670          One clock
-Band                          North into the band, then west and east along it        up to 3,410  clk_pkt
-============================  ======================================================  ===========  ================
+* The lane clock pins of ``clk_sym`` and of ``clk_dec``. Each clock's four
+  pins hang on one ``sg13g2_buf_16`` at the root, and each pin on a chain
+  of ``sg13g2_buf_16`` trunk buffers at fixed points along the channels, no
+  two more than about 490 um apart (table below). The tree builder is not
+  used for them. It balanced the pins, which carry the lanes' own latency,
+  against the top's registers through 13 to 22 levels (record
+  clock_growth).
+* The top's own ``clk_sym`` and ``clk_dec`` registers (13 and 8), on their
+  branch with a tree of the builder.
+* The band's ``clk_pkt`` registers, SRAM clock pins and clock gates, on
+  the ``clk_pkt`` branch with one tree of the builder, 12 levels deep.
+* The three ``clk_pkt`` registers at the inner corner (the ``rst_pkt_n``
+  synchronizer and its retiming register), 1.2 mm south of the band, on a
+  ``sg13g2_buf_4`` of their own at the root with a tree of the builder. On
+  the band's tree they set its depth at 14 to 15 levels, since the builder
+  balanced every band register against the way to them.
 
-The ``clk_sym`` and ``scan_clk`` trunks each take a ``sg13g2_buf_16`` beside
-the pin and one at each of four points: x 1,600, 2,000 and 2,390 on the
-north margin (y 1,200), and y 1,500 in the channel. These repeaters are
-placed before the trees and are kept from repair. Each clock leaves the root
-through a ``sg13g2_buf_16`` branch buffer, and the tree builder builds the
-trees from the branches with ``sg13g2_buf_8``, ``sg13g2_buf_16``,
-``sg13g2_inv_8`` and ``sg13g2_inv_16``. The lane clock pins are sinks that
-carry the lane's own latency. Trunks are routed with a non-default rule of
-double width and double spacing, except that TopMetal1 keeps its minimum
-width of 1.64 um with double spacing.
+The band is matched to the lanes, so its own depth sets the number of
+matching buffers at its root and not the insertion. Six taps along the
+band with local trees of three levels, and a single tree without the
+corner, were built as well (record clock_growth, attempts 2 and 3). They
+put the band's delay into its matching buffers and raised the worst
+crossing skew to 0.534 and 0.480 ns, so the single tree stays.
+
+The lane trunks are listed below with their lengths along the channels
+from the root. Every route runs over rows, so each buffer stands where it
+is planned.
+
+============  ======================================================  ===========  =============
+Lane pins     Route from the root                                     Length (um)  Trunk buffers
+============  ======================================================  ===========  =============
+u_lane0       North up the u_lane0/u_lane1 channel                    674          1
+u_lane1       North up the channel, east beneath the band             1,731        4
+u_lane2       North up the channel, west beneath the band             1,895        4
+u_lane3       South down the channel, west along the notch margin     1,885        4
+              into the u_lane3/u_lane2 channel
+============  ======================================================  ===========  =============
+
+The ``clk_sym`` and ``scan_clk`` trunks from their pins to the root each
+take a ``sg13g2_buf_16`` beside the pin and one at each of four points:
+x 1,600, 2,000 and 2,390 on the north margin (y 1,200), and y 1,500 in the
+channel. All trunk buffers are placed before the trees and kept from
+repair. The builder uses ``sg13g2_buf_8``, ``sg13g2_buf_16``,
+``sg13g2_inv_8`` and ``sg13g2_inv_16``. Trunks are routed on Metal5 and
+TopMetal1 with a non-default rule of double width and double spacing,
+except that TopMetal1 keeps its minimum width of 1.64 um with double
+spacing.
 
 The ``clk_sym`` branch passes a chain of ``sg13g2_buf_4`` equal to the
 divider register, the divided clock's buffer and its multiplexer, so that
-the three clocks leave the root together. The earlier trees then take
-buffers at their roots until the mean latencies of the three lie within
-half a buffer.
+the three clocks leave the root together. The lane pins of each clock are
+matched to the latest of them with ``sg13g2_buf_4`` in front of the pin.
+The groups are then matched as one family. Each group's mean arrival at
+its registers at the slow corner (for the lanes, the mean arrival at their
+pins plus the lanes' own latency) is brought within half a buffer of the
+latest by ``sg13g2_buf_4`` at the group's root. Each group counts with what
+routing added to it in the first run with the lane trunks: 0.18 and
+0.14 ns on the ``clk_sym`` and ``clk_dec`` trunks, 0.26 ns on the top's
+own trees and the corner's, and 0.27 ns on the band's.
 
-The scan chains' lockup latches and the buffer of ``clk_pkt_out`` are kept
-off the trees while they are built, since they stand far from the root and
-would load a branch with their wire. Each latch is then hung on the nearest
-leaf net of its tree. ``clk_pkt_out`` is taken from the leaf net of the
-band's tree nearest its pin, so that the forwarded edge follows the band's
-registers at both corners. In shift the port carries ``scan_clk`` as data,
-with its budget counted from the mean clock arrival at the registers, and
-the forwarded clock takes inverter pairs until its hold is met there. Each
-pair takes as much from the output bus's hold in func, whose data leaves the
-band's registers at about the same time, so the bus keeps its hold through
-the delay gates of hold repair.
+The lanes' and the corner's buffers at the root, the scan chains' lockup
+latches and the buffer of ``clk_pkt_out`` are kept off the trees while
+they are built, and each latch is then hung on the
+nearest leaf net of its tree. Each clock gate is moved up the band's tree
+until its registers arrive with the band. ``clk_pkt_out`` is taken from the leaf net of the band's tree nearest
+its pin, so that the forwarded edge follows the band's registers at both
+corners. In shift the port carries ``scan_clk`` as data, with its budget
+counted from the mean clock arrival at the registers, and the forwarded
+clock takes inverter pairs until its hold is met there. Each pair takes as
+much from the output bus's hold in func, whose data leaves the band's
+registers at about the same time, so the bus keeps its hold through the
+delay gates of hold repair.
 
 In shift, ``scan_clk`` runs along the ``clk_sym`` trunk to the root and
-enters all three multiplexers there. The ``clk_sym`` branch keeps its
-divider delay, and the scan inputs of the ``clk_dec`` and ``clk_pkt``
-multiplexers take buffer chains where the three trees would otherwise arrive
-apart. The root registers run together inside the ``clk_sym`` part of scan
-chain 16, behind its first register, so that the chain enters the root tap
-once and leaves it once. Only the link out of the root needs hold delay.
+enters all three multiplexers there, so every group above serves shift as
+well. The ``clk_sym`` branch keeps its divider delay, and the scan inputs
+of the ``clk_dec`` and ``clk_pkt`` multiplexers take buffer chains where
+the three trees would otherwise arrive apart. The root registers run
+together inside the ``clk_sym`` part of scan chain 16, behind its first
+register, so that the chain enters the root tap once and leaves it once.
+Only the link out of the root needs hold delay.
 
 6.2 Insertion and Skew Budget
 -----------------------------
@@ -455,43 +490,51 @@ fast. On the parts of the two paths that are not shared, each of about the
 same nominal delay d, this opens a skew of 0.1 d, while the shared part is
 credited back by common path pessimism removal. The skew of a crossing is
 therefore 0.1 d plus the physical skew between its two groups of sinks.
+The paths of ``clk_sym`` and the divided clocks part at the ``clk_sym``
+multiplexer, so every path after it counts as unshared.
 
-The band is budgeted by its levels, not by its length, because every level
-of its tree branches. About nine branching levels of 0.12 to 0.16 ns serve
-its 3,604 sinks, so the band's path after the root is about 2.2 ns and sets
-the insertion. The lanes are matched to it.
-
-The budget at the slow corner is shown below, with late arrivals and the
-derate included, along the path to the farthest lane registers.
+The insertion is set by the lanes, whose path after the branch is a trunk
+of five buffers and the lane's own tree. The band's tree takes about
+1.2 ns after the branch and is matched to the lanes at its root. On routed
+wires the groups are balanced again, and a lane pin that falls early takes
+one ``sg13g2_buf_4`` of about 0.14 ns. The budget at the slow corner is
+shown below, with late arrivals and the derate included, along the path to
+the farthest lane registers.
 
 =======================================================================  ============
 Item                                                                     Budget
 =======================================================================  ============
-clk_sym pin to the clk_sym multiplexer output, shared by all             0.76 ns
-Divider register, buffer and multiplexer (clk_sym: matching delay)       0.78 ns
-Branch buffer and root delay                                             0.12 ns
-Trunk to the farthest lane clock pins, balance to the band included      0.91 ns
-Lane clock pins to the registers and SRAM clock pins (late)              1.16 ns
-clk_sym pin to any register or SRAM clock pin (limit 5.1 ns)             3.73 ns
-Unshared path, late (nominal)                                            2.97 (2.83) ns
+clk_sym pin to the clk_sym multiplexer output, shared by all             0.96 ns
+Divider register, buffer, multiplexer and branch (clk_sym: matching)     0.90 ns
+Lanes' buffer and trunk to the farthest lane clock pins                  0.65 ns
+Balance buffer at a lane clock pin on routed wires                       0.14 ns
+Lane clock pins to the registers and SRAM clock pins (late)              1.20 ns
+clk_sym pin to any register or SRAM clock pin (limit 5.1 ns, at most     3.85 ns
+4.0 ns)
+Unshared path, late (nominal)                                            2.89 (2.75) ns
 Skew from the 5% OCV derate, 0.1 of the nominal unshared path            0.28 ns
 Physical skew inside a lane or the band                                  0.10 ns
-Mean latencies of the regions, largest difference                        0.07 ns
-Physical skew on the worst crossing, half of each spread and the offset  0.17 ns
+Mean latencies of the groups after the routed balance, half a buffer     0.07 ns
 Reserve for routing and extraction                                       0.05 ns
-Skew on the worst crossing or domain (aim 0.55 ns, limit 0.6 ns)         0.50 ns
+Skew on the worst crossing or domain (at most 0.50 ns, limit 0.6 ns)     0.50 ns
 =======================================================================  ============
 
-The shared trunk lengthens the insertion but adds no skew. The balance of
-the regions is quantized by the step of one ``sg13g2_buf_4`` at a lane pin,
-about 0.14 ns, so the region means lie up to 0.07 ns apart.
+The earlier budget of 3.73 ns had no balance buffer at the lane pins and a
+shorter shared part, and it is not met. The shared trunk lengthens the
+insertion but adds no skew. The band (``clk_pkt``), the corner group and
+the top's ``clk_sym`` and ``clk_dec`` registers end within the lanes'
+arrival through their matching buffers, so their unshared paths are as long
+as the lanes'. ``clk_pkt_out`` leaves from a leaf of the band and follows
+the band's registers within the leaf net's wire.
 
 At the fast corner the unshared path is about 1.2 ns, so the skew from OCV
-is about 0.12 ns. Same-edge hold on the crossings needs each path to exceed
-that skew and the hold uncertainty of 50 ps. The ``clk_sym`` matching chain
-keeps 0.418 of its slow delay at the fast corner and the divider 0.383, so
-``clk_sym`` arrives about 0.03 ns after the divided clocks there. Hold
-buffers are added where a crossing falls short.
+is about 0.12 ns, and the physical skew brings the worst crossing to about
+0.17 ns (0.173 ns in the run of record clock_growth, attempt 5). Same-edge
+hold on the crossings needs each path to exceed that skew and the hold
+uncertainty of 50 ps, about 0.22 ns. At that corner ``clk_sym`` arrives up
+to 0.04 ns before the divided clocks, since the divider keeps a smaller
+share of its slow delay than the ``clk_sym`` matching chain. Hold buffers
+are added where a crossing falls short.
 
 6.3 As Built
 ------------
