@@ -25,10 +25,10 @@ ID   Failing case                                        Severity  Fix          
 R1   The skew budget gave all of the 0.6 ns limit to     high      Planned: insertion held to 2.5 ns. Built: the       Crossing report of
      physical skew. With 3.5 ns of insertion, about 3.2            dividers at a root in the u_lane0/u_lane1 channel,  check-crossings, early and
      ns of it unshared, the 5% OCV derate adds 0.32 ns,            reached from the clk_sym pin by one shared trunk,   late with OCV, slow and fast
-     and a crossing from a clk_dec register in a lane              strong tree cells and a balance of the routed       (worst 0.521 ns slow).
-     to a clk_pkt register at the top reached 0.92 ns              regions. Insertion is 4.28 ns, 0.93 ns of it        Sign-off clocks and slack
-     at the slow corner.                                           shared, and the budget 0.50 ns (Floorplan and       checks.
-                                                                   Clocking, Clocks).
+     and a crossing from a clk_dec register in a lane              the lane pins on trunks of their own and a balance  (worst 0.443 ns slow in
+     to a clk_pkt register at the top reached 0.92 ns              of the routed groups. Insertion is 3.89 ns, 0.96    release 1.1). Sign-off clocks
+     at the slow corner.                                           ns of it shared, and the budget 0.50 ns (Floorplan  and slack checks.
+                                                                   and Clocking, Clocks).
 
 R2   rst_dec_n alone was released while a write toggle   high      After release the reader waits four cycles, loads   Runs reset_dec (toggle at 0
      was 1. The reader took the old toggle for a new               both last-seen values and only then looks for       and at 1, block start right

@@ -539,42 +539,41 @@ are added where a crossing falls short.
 6.3 As Built
 ------------
 
-The root, the shared trunks and the branches are placed by the clock tree
-stage as section 6.1 describes. On routed wires the band's leaf nets come
-out slower against the lanes than the estimates from placement, by 0.26 and
-0.27 ns in two runs, so the band is matched 0.27 ns early at the tree. The
-routed top is then balanced again on extracted parasitics. Every lane clock
-pin, the top's own ``clk_sym`` and ``clk_dec`` registers and the ``clk_pkt``
-branch are matched to the latest of them, each early group taking a chain
-of buffers of 0.14 ns, the step measured in front of a lane clock pin, and
-leaf nets of the top more than 0.08 ns early take one small buffer.
+The root, the shared trunks, the lane trunks and the branches are placed by
+the clock tree stage as section 6.1 describes. The routed top is then
+balanced again on extracted parasitics. Every lane clock pin, the top's own
+``clk_sym`` and ``clk_dec`` registers and the ``clk_pkt`` branch are matched
+to the latest of them, each early group taking a chain of buffers of
+0.14 ns, the step measured in front of a lane clock pin, and leaf nets of
+the top more than 0.08 ns early take one small buffer.
 
 The measured values at the slow corner are compared with the budget below.
-They come from the crossing report of ``make check-crossings`` on the routed
-lane and top, with extracted parasitics.
+They come from the crossing report of ``make check-crossings`` in ``make
+signoff`` of release 1.1 (commit e91975b), on the routed lane and top with
+extracted parasitics.
 
 =================================================================  ============  ===================
 Item                                                               Budget        Measured
 =================================================================  ============  ===================
-clk_sym pin to the divider registers, shared by all                0.76 ns       0.93 ns
-Divider register, buffer and multiplexer                           0.78 ns       about 0.8 ns
-clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    3.73 ns       4.283 ns
-Skew of each clock across the regions (limit 0.6 ns)                             up to 0.505 ns
-Worst crossing, setup or hold skew (limit 0.6 ns)                  0.50 ns       0.521 ns
+clk_sym pin to the divider registers, shared by all                0.96 ns       0.959 ns
+clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    3.85 ns       3.888 ns
+Skew of each clock across the regions (limit 0.6 ns)               0.50 ns       up to 0.413 ns
+Worst crossing, setup or hold skew (limit 0.6 ns)                  0.50 ns       0.443 ns
 =================================================================  ============  ===================
 
-The shared part is longer than budgeted and is credited back as 0.089 ns of
-pessimism removal. The divided clocks meet their budget. The insertion is
-0.55 ns over the budget, most of it in the band's routed leaf nets and the
-balance chains that follow them, but the worst skew is within 0.02 ns of
-it: 0.505 ns for ``clk_dec`` across the regions, and 0.521 ns on the worst
-crossing, from ``clk_sym`` to ``clk_dec`` inside ``u_lane2``, whose
-``clk_dec`` pin took one balance buffer for 0.089 ns. At the fast corner the
-worst skew is 0.200 ns (``clk_sym`` across the regions) and the worst
-crossing 0.211 ns, with 1.749 ns of insertion.
+The shared part is credited back as 0.091 ns of pessimism removal. The
+insertion is 0.04 ns over its budget and 0.16 ns over the earlier aim of
+3.73 ns. The latest registers are those of ``clk_dec`` in the lanes, whose
+pins took one balance buffer each on routed wires. The worst skew is
+0.413 ns for ``clk_sym`` across the regions, and 0.443 ns on the worst
+crossing, from ``clk_dec`` in ``u_lane0`` to ``clk_pkt`` at the top. At the
+fast corner the worst skew is 0.159 ns (``clk_dec`` across the regions) and
+the worst crossing 0.173 ns, with 1.580 ns of insertion. Against the layout
+of 0de1211 the insertion fell by 1.016 ns and the worst skew by 0.149 ns
+(record clock_growth).
 
-The forwarded clock takes six inverter pairs, and its hold in shift is
-0.236 ns at the fast corner in the ECO's own session. The output bus keeps
+The forwarded clock takes five inverter pairs, and its hold in shift is
+0.232 ns at the fast corner in the ECO's own session. The output bus keeps
 its hold in func through the delay gates of hold repair, which counts
 0.25 ns of hold uncertainty on ``clk_pkt_out``, 0.2 ns above the
 constraints', for the pairs that follow it.
