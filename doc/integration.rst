@@ -140,12 +140,12 @@ Packets leave on ``pkt_data`` with ``pkt_valid`` and are held until
 ``clk_pkt_out``, with the delays given in the interface document (Top Level
 Ports) and a minimum output delay of 0 ns. The receiver must capture on the
 rising edge of ``clk_pkt_out`` and not on a clock of its own. The forwarded
-edge leaves the block shortly after the band's registers are clocked, 5.1
-to 5.6 ns after the ``clk_sym`` edge at the pin at the slow corner and 2.1
-to 2.3 ns at the fast corner, and before the outputs switch, which gives
-the receiver its hold margin (0.30 ns at the slow corner and 0.08 ns at the
-fast corner). These figures are those of the routed block of 0de1211, timed
-as in section 9.2.
+edge leaves the block shortly after the band's registers are clocked, 4.1
+to 4.5 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.7
+to 1.8 ns at the fast corner, and before the outputs switch, which gives
+the receiver its hold margin (0.34 ns at the slow corner and 0.12 ns at the
+fast corner). These figures are those of the routed block of release 1.1
+(commit e91975b), timed as in section 9.2.
 
 Data packets leave as they were on the line, with ``pkt_type`` on
 each word and ``pkt_empty`` and ``pkt_error`` on the ``pkt_eop`` word.
@@ -278,30 +278,34 @@ inside the block these windows meet the PDK's minimum (the project's check
 of window density). The equalizer and the chip's fill in the notch must
 bring the whole windows to the PDK's minimum.
 
-The extraction of the SPEF views and of sign-off ignores fill: a SPEF
-extracted from the filled lane is the same as one from the lane without it.
-To bound the effect of the fill, each routed level was timed with and
-without its fill shapes, which were tied to ground for the purpose, on the
-filled layout with the clock root of a4cc9c4 at the inner corner. A grounded
+The SPEF views are extracted from the routed database before the metal
+fill is added, so they leave the fill out. An extraction of the filled
+layout counts the fill as floating metal and gives 3.3% (lane) and 4.1%
+(top) more capacitance. ``make check-fill-bound`` bounds the effect on
+slack: it extracts each routed level with its fill shapes removed and with
+them tied to ground, and times both in each mode and corner. A grounded
 shape loads a wire more than a floating one, so the changes below overstate
-the effect. The top's run sees the lanes through their timing views, which
-do not include the lanes' fill.
+the effect. The top is timed with the lanes through their timing views,
+which do not include the lanes' fill. The figures are those of the layout
+of release 1.1 (commit e91975b), from ``make checks`` in ``make signoff``.
 
 =========  =====  ======  ===============  ===============  ===============  ===============
 Level      Mode   Corner  Setup, no fill   Setup, fill      Hold, no fill    Hold, fill
 =========  =====  ======  ===============  ===============  ===============  ===============
-fdec_lane  func   slow    1.037 ns         1.021 ns         0.310 ns         0.311 ns
-fdec_lane  func   fast    2.414 ns         2.409 ns         0.118 ns         0.120 ns
-fdec_lane  shift  slow    25.204 ns        25.157 ns        0.310 ns         0.311 ns
-fdec       func   slow    1.551 ns         1.520 ns         0.291 ns         0.235 ns
-fdec       func   fast    2.780 ns         2.761 ns         0.084 ns         0.059 ns
-fdec       shift  slow    6.950 ns         6.950 ns         0.402 ns         0.403 ns
-fdec       shift  fast    7.282 ns         7.282 ns         0.138 ns         0.146 ns
+fdec_lane  func   slow    1.030 ns         0.994 ns         0.323 ns         0.330 ns
+fdec_lane  func   fast    2.437 ns         2.426 ns         0.107 ns         0.111 ns
+fdec_lane  shift  slow    25.160 ns        25.063 ns        0.323 ns         0.330 ns
+fdec_lane  shift  fast    27.329 ns        27.300 ns        0.103 ns         0.111 ns
+fdec       func   slow    1.634 ns         1.584 ns         0.346 ns         0.355 ns
+fdec       func   fast    2.736 ns         2.719 ns         0.118 ns         0.124 ns
+fdec       shift  slow    6.995 ns         6.969 ns         0.410 ns         0.398 ns
+fdec       shift  fast    7.306 ns         7.298 ns         0.142 ns         0.143 ns
 =========  =====  ======  ===============  ===============  ===============  ===============
 
-The worst hold path of the top, with and without fill, was ``pkt_data[30]``
-against ``clk_pkt_out``. The fill took up to 24 ps of its margin at the fast
-corner, and the receiver's hold margin is reduced by as much.
+Grounded fill costs at most 50 ps of setup at the top (func, slow) and
+97 ps in the lane (shift, slow), and at most 12 ps of hold (top, shift,
+slow). The worst hold path of the top's func mode ends at the packet
+outputs against ``clk_pkt_out`` at both corners, with and without fill.
 
 9.1 Abstract
 ------------
@@ -332,8 +336,8 @@ with ``-reference_pin`` counts from the clock arrival at the named register,
 the register whose arrival is nearest the mean of its clock at both corners,
 and not from the ideal clock edge at the pin. The arrivals are those of the
 routed top after the clock edge at its clock pin, early and late with the
-5% derate. They were computed on the hand-off views of the layout of 0de1211
-by ``flow/reference_arrivals.tcl``, which OpenSTA runs from the project
+5% derate. They were computed on the hand-off views of the layout of
+release 1.1 (commit e91975b) by ``flow/reference_arrivals.tcl``, which OpenSTA runs from the project
 root once for each mode and corner (``MODE=func CORNER=slow sta -no_init
 -exit flow/reference_arrivals.tcl``). The edge is taken at the pin without
 the driving cells of the stand-alone constraints, as in the latency files.
@@ -344,13 +348,13 @@ fast corner.
 ===============================  ===========  =============================================  ==============  ==============
 Ports                            Clock        Counted from                                   Slow (ns)       Fast (ns)
 ===============================  ===========  =============================================  ==============  ==============
-Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane1_sym_retime$_DFF_PP0_/CLK``    4.238 to 4.703  1.778 to 1.970
-Scan ports on clk_dec            clk_dec      ``u_resets.u_dec_sync.stage1$_DFF_PP0_/CLK``   4.230 to 4.712  1.791 to 1.990
-Scan ports on clk_pkt            clk_pkt      ``u_output.pkt_data[17]$_DFFE_PP0P_/CLK``      4.234 to 4.725  1.738 to 1.932
-Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin                 5.053 to 5.631  2.079 to 2.309
+Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane1_sym_retime$_DFF_PP0_/CLK``    3.351 to 3.719  1.378 to 1.527
+Scan ports on clk_dec            clk_dec      ``u_clocks.pkt_phase$_DFF_PP1_/CLK``           3.338 to 3.719  1.363 to 1.514
+Scan ports on clk_pkt            clk_pkt      ``u_buffer.marks[152][0]$_DFFE_PP0P_/CLK``     3.300 to 3.676  1.345 to 1.494
+Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin                 4.087 to 4.546  1.660 to 1.843
 Resets                           clk_sym      Ideal edge at the pin, bounded by
                                               set_max_delay -ignore_clock_latency
-All ports in shift               scan_clk     ``u_framer.frm_data[10]$_DFF_PP0_/CLK``        4.381 to 4.869  1.805 to 2.001
+All ports in shift               scan_clk     ``u_merge.blk_data[108]$_DFF_PP0_/CLK``        3.462 to 3.841  1.422 to 1.575
 ===============================  ===========  =============================================  ==============  ==============
 
 A tool that does not take ``-reference_pin`` must add the arrival itself. An
@@ -394,7 +398,8 @@ Inputs on clk_dec, clk_pkt    Setup uncertainty of the clock of the far register
 With these, every port agrees with the flat top within 0.15 ns, 2% of the
 ``clk_sym`` period, at both corners. The worst differences at the slow
 corner are shown below, from ``make checks`` in ``make signoff`` of
-0de1211, and at the fast corner none exceeds 0.069 ns. The flat figures
+release 1.1 (commit e91975b), and at the fast corner none exceeds
+0.066 ns. The flat figures
 leave out the credit for clock paths that the port's two registers share in
 the block, which a model cannot hold either.
 
@@ -402,24 +407,26 @@ the block, which a model cannot hold either.
 Ports           Count  Flat setup  Model       Worst setup      Flat hold   Model       Worst hold
                        (ns)        setup (ns)  difference (ns)  (ns)        hold (ns)   difference (ns)
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
-Samples         84     1.919       1.928       +0.010           0.412       0.402       -0.011
-Resets          3      6.981       6.965       -0.016
-pkt_ready       1      7.879       7.888       +0.009           1.403       1.393       -0.010
-Packet outputs  139    15.594      15.577      -0.018           -0.146      -0.140      +0.006
-scan_in         20     3.021       3.030       -0.143           0.632       0.622       +0.129
-scan_out        20     1.817       1.801       +0.100           1.040       0.922       -0.121
+Samples         84     2.160       2.169       +0.010           0.416       0.405       -0.011
+Resets          3      6.996       6.980       -0.016
+pkt_ready       1      7.909       7.919       +0.010           1.401       1.391       -0.010
+Packet outputs  139    15.686      15.667      -0.020           0.031       0.041       +0.010
+scan_in         20     2.117       2.123       -0.139           0.647       0.636       +0.125
+scan_out        20     2.137       2.123       +0.098           0.863       0.749       -0.121
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
 
 The hold of the packet outputs shows the cost of that credit. Through the
-model it is -0.140 ns at the slow corner and -0.090 ns at the fast corner,
-while the flat top with the credit has 0.303 ns and 0.082 ns (section 5).
+model it is 0.041 ns at the slow corner and -0.010 ns at the fast corner,
+while the flat top with the credit has 0.341 ns and 0.118 ns (section 5).
 The forwarded clock and the band's registers share most of their clock path
 from the pin, and a timer that times the model cannot see that path. The
-credit is 0.449 ns at the slow corner and 0.176 ns at the fast corner, the
-flat hold with the credit less that without it. The chip's timing of the
-packet outputs must give this credit, for example as a smaller hold
-requirement on their output constraints, or it reports a hold miss of up to
-140 ps that the block does not have. The shift mode has no timing model and
+credit is 0.310 ns at the slow corner and 0.132 ns at the fast corner, the
+flat hold with the credit less that without it. It is smaller than in
+release 1.0 (0.449 and 0.176 ns) because the shared path is about 1 ns
+shorter. The chip's timing of the packet outputs must give this credit, for
+example as a smaller hold requirement on their output constraints, or it
+reports a hold miss of up to 10 ps at the fast corner that the block does
+not have. The shift mode has no timing model and
 was not compared, and the typical model was not compared with a flat top.
 
 10. Not Run
@@ -427,7 +434,7 @@ was not compared, and the typical model was not compared with a flat top.
 
 The items below were not run, or not judged, for the views handed off.
 
-- The extracted SPEF leaves out the fill. Its effect on slack is bounded in
+- The SPEF views leave out the fill. Its effect on slack is bounded in
   section 9.
 - The typical timing models were not compared with a flat top, and the
   shift mode has no timing model.
