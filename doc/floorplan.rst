@@ -322,20 +322,20 @@ The GDS of each level carries its outline on prBoundary (189/0), so that the
 density rules measure the top over its L of 7.33 mm2 and not over its
 bounding box, which includes the notch. The global densities are listed
 below against the PDK's limits, from the sign-off DRC of each level in
-``make signoff`` of 0de1211 (record fourth_signoff), in which every global
-rule passed at both levels.
+``make signoff`` of release 1.1 (commit e91975b, record fifth_signoff), in
+which every global rule passed at both levels.
 
 ==========  =========  =========  ============
 Layer       fdec_lane  fdec       Limits
 ==========  =========  =========  ============
-Activ       39.42%     39.19%     35% to 55%
-GatPoly     23.57%     23.31%     15% minimum
+Activ       39.42%     39.17%     35% to 55%
+GatPoly     23.57%     23.32%     15% minimum
 Metal1      41.35%     41.00%     35% to 60%
-Metal2      37.76%     37.57%     35% to 60%
-Metal3      41.17%     40.34%     35% to 60%
-Metal4      37.88%     37.40%     35% to 60%
-Metal5      39.04%     37.37%     35% to 60%
-TopMetal1   33.77%     46.63%     25% to 70%
+Metal2      37.76%     37.56%     35% to 60%
+Metal3      41.17%     40.32%     35% to 60%
+Metal4      37.88%     37.38%     35% to 60%
+Metal5      39.04%     37.30%     35% to 60%
+TopMetal1   33.77%     46.75%     25% to 70%
 TopMetal2   26.02%     49.17%     25% to 70%
 ==========  =========  =========  ============
 
@@ -348,10 +348,10 @@ takes no cover outside its boundary, so it marks all 13 windows that the
 notch cuts. Its report of the same windows gives the cover over each
 window's part inside the outline. ``check-window-density`` judges every
 window over that part, and with the fill along the notch edges every window
-passes. The lowest cover of a notch window is 27.66% (Metal3, window at
-1600, 400). The deck's own report in ``make signoff`` of 0de1211 gives the
-same figures for the 78 windows it marks (13 windows on six rules), from
-27.66% to 52.87%, each with a gap of 0.000. In the chip
+passes. The lowest cover of a notch window is 25.53% (Metal3, window at
+1600, 400). The deck's own report in ``make signoff`` of release 1.1 gives
+the same figures for the 78 windows it marks (13 windows on six rules),
+from 25.53% to 52.88%, each with a gap of 0.000. In the chip
 the equalizer and its fill in the notch complete those windows.
 
 The lane meets the TopMetal1 and TopMetal2 minimums (rules TM1.c and TM2.c)

@@ -188,16 +188,17 @@ the chip grid up to those straps comes on top of it.
 
 The power and drop below come from the sign-off's workload, the sustained
 workload run of the testbench on the final netlist with extracted
-parasitics at the typical corner, in ``make signoff`` of 0de1211. The top's
+parasitics at the typical corner, in ``make signoff`` of release 1.1
+(commit e91975b). The top's
 figure includes the four lanes, which it takes from the lane's own sign-off.
 
 =====================================  ==========  ==================
 Item                                   Power (mW)  Static drop
 =====================================  ==========  ==================
 fdec_lane, each                        19.2        0.11% (1.4 mV)
-fdec, own cells                        14.2
+fdec, own cells                        12.1
 fdec, own four SRAMs                   4.2
-fdec, whole block with four lanes      95.4        0.38% (4.5 mV)
+fdec, whole block with four lanes      93.3        0.09% (1.1 mV)
 =====================================  ==========  ==================
 
 8. Constraint Modes
@@ -264,7 +265,7 @@ The GDS of both levels carries its fill: decap cells in the runs of fillers,
 Activ fill, and metal fill from Metal1 to TopMetal2, as the floorplan and
 clocking document describes (Fill). The outline of the block is drawn on
 prBoundary (189/0). Over that outline the global density of ``fdec`` meets
-every density rule of the PDK in the sign-off of 0de1211. The lane
+every density rule of the PDK in the sign-off of release 1.1. The lane
 ``fdec_lane`` meets them on its own as well, with TopMetal1 fill west of its
 column and TopMetal2 fill between the places of the top's straps. The lane's
 GDS therefore holds TopMetal2 fill that its abstract does not show, and a

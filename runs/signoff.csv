@@ -1,19 +1,19 @@
 name,figure,value
 fdec,bench_latency_cycles,1087
 fdec,bench_payload_mbps,3999
-fdec,cell_area_um2,441527
+fdec,cell_area_um2,432644
 fdec,core_area_um2,1.00137e+07
 fdec,die_area_um2,1.01652e+07
 fdec,excepted_endpoints,16
 fdec,exceptions,9
-fdec,hold_slack_ns,0.072474
+fdec,hold_slack_ns,0.095934
 fdec,max_delays_ns,7.5
 fdec,period_ns,7.5
-fdec,power_mw,95.3701
-fdec,setup_slack_ns,1.1911
+fdec,power_mw,93.3096
+fdec,setup_slack_ns,1.55961
 fdec,synth_cells,19192
 fdec,timed_endpoints,19011
-fdec,wire_length_um,1.62505e+06
+fdec,wire_length_um,1.62825e+06
 fdec_lane,bench_latency_cycles,1087
 fdec_lane,bench_payload_mbps,3999
 fdec_lane,cell_area_um2,313410
