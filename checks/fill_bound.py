@@ -4,18 +4,9 @@
 # Effect of grounded metal fill on capacitance and slack, tabulated
 # ----------------------------------------------------------------------------
 #
-# 'capacitance' compares the SPEF files that checks/fill_extract.tcl wrote
-# for one level: total capacitance of all nets without fill, with the fill
-# as read and with the fill grounded, and the nets whose capacitance the
-# grounded fill raises most. It fails unless the grounded fill raises the
-# total, since an extraction that does not see the shapes would show fill as
+# The capacitance step fails unless the grounded fill raises the total,
+# since an extraction that does not see the shapes would show fill as
 # harmless.
-#
-# 'table' collects the results of checks/fill_timing.tcl for each level,
-# mode and corner, without fill and with it grounded, into one table with
-# the differences and the worst hold path's ends. A missing result or field
-# fails, and no table is written. The table is written, and the command then
-# fails, when a slack with fill is negative.
 #
 # Usage: fill_bound.py capacitance DESIGN NOFILL ASREAD FILL OUT
 #        fill_bound.py table DIR LANE_DEF TOP_DEF

@@ -3,16 +3,9 @@
 # Extraction of a routed level without its fill and with its fill grounded
 # ----------------------------------------------------------------------------
 
-# Reads the level's routed DEF, whose FILLS section holds the metal fill, and
-# writes three SPEF files at the rules' own capacitance (C_UNIT 1 PF), which
-# checks/fill_timing.tcl scales to each corner:
-#   DESIGN_asread.spef  the layout as read, fill left as fill
-#   DESIGN_nofill.spef  the fill shapes removed
-#   DESIGN_fill.spef    the fill shapes as metal of the ground net, so that
-#                       their coupling to a wire counts as capacitance to
-#                       ground, which loads the wire more than floating fill
-# and DESIGN_shapes.txt with the fill shapes by layer. A DEF without fill, a
-# level with no single ground net or a SPEF that is not written fails.
+# The fill shapes of the DEF's FILLS section become metal of the ground net
+# for the third extraction, so that their coupling to a wire counts as
+# capacitance to ground, which loads the wire more than floating fill.
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl

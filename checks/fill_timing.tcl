@@ -3,13 +3,6 @@
 # Worst slack of a routed level on one extraction, one mode and corner
 # ----------------------------------------------------------------------------
 
-# Times the level of the routed DEF with a SPEF of checks/fill_extract.tcl,
-# whose capacitance is scaled to the corner as the SPEF views are (flow
-# views.tcl). A hardened block is timed through its timing view
-# (BLOCK_VIEWS). Writes RESULT with the worst setup and hold slack and the
-# worst hold path's ends. A driver without parasitics that has a load, or a
-# slack that is not found, fails, and no RESULT is written.
-
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
 
