@@ -98,8 +98,11 @@ on a chain of ``sg13g2_buf_16`` at fixed points along the channels
 (Floorplan and Clocking, section 6.1). The lanes' buffer is off its branch
 while the builder builds the top's own trees, and the groups (the lanes,
 the top's registers of each clock, the band) are matched to the latest as
-one family, each with the offset that routing added in this run. This is
-attempt 1 in the table of section 4, and the reference for the band's tree.
+one family, with the band matched 0.27 ns early for what routing adds to
+its leaf nets, as before. This is attempt 1 in the table of section 4, and
+the reference for the band's tree. Routing then added 0.14 to 0.18 ns to
+the lane trunks and 0.26 to 0.27 ns to the builder's trees, the offsets
+that attempts 2 to 5 match each group with.
 
 3. The Band's Tree
 ==================
