@@ -49,6 +49,15 @@ fourth_signoff            lane    0de1211     sign-off (PASS)     +0.925     0.0
 fourth_signoff            top     0de1211     sign-off (OPEN)     +1.191     0.000     +0.072    0    0            441,527
 fourth_signoff, release   lane    0de1211     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
 fourth_signoff, release   top     0de1211     release (FAIL)      +1.191     0.000     +0.072    0    0            441,527
+clock_growth, rebuilds    top     3bb43c9,    routed, crossings   n/a        n/a                                   see record
+                                  0de1211
+clock_growth, attempts    top     370f553 to  routed, crossings   n/a        n/a                                   see record
+                                  e91975b
+top_drc (fifth_signoff)   top     e91975b     DRC, extra rules    n/a        n/a                      0            n/a
+fifth_signoff             lane    e91975b     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+fifth_signoff             top     e91975b     sign-off (OPEN)     +1.560     0.000     +0.096    0    0            432,644
+fifth_signoff, release    lane    e91975b     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
+fifth_signoff, release    top     e91975b     release (FAIL)      +1.560     0.000     +0.096    0    0            432,644
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -98,3 +107,16 @@ The records are:
   ``lane_release_0de1211.txt`` and ``top_release_0de1211.txt``, crossing
   report in ``crossings_0de1211.txt``, divider reset tables in
   ``divider_reset_0de1211.txt``).
+* ``clock_growth.rst``: the cause of the clock growth between 3bb43c9 and
+  0de1211, found on rebuilds of both, and five attempts at the top's trees
+  (lane pins on trunks of their own, band taps, the ``clk_pkt`` registers at
+  the inner corner on a group of their own), with the clock network report
+  of ``flow/clock_network.py`` and the patch of attempts 2 and 3 in
+  ``config/``.
+* ``fifth_signoff.rst``: ``make signoff`` of e91975b from a clean checkout,
+  release 1.1, with SIGNOFF PASS of the lane and the top OPEN only on the
+  'tool:' rows, the release runs of both levels and the kit's extra rules
+  on the top (excerpts in ``lane_signoff_e91975b.txt``,
+  ``top_signoff_e91975b.txt``, ``lane_release_e91975b.txt`` and
+  ``top_release_e91975b.txt``, crossing report in ``crossings_e91975b.txt``,
+  divider reset tables in ``divider_reset_e91975b.txt``).
