@@ -58,6 +58,8 @@ fifth_signoff             lane    e91975b     sign-off (PASS)     +0.925     0.0
 fifth_signoff             top     e91975b     sign-off (OPEN)     +1.560     0.000     +0.096    0    0            432,644
 fifth_signoff, release    lane    e91975b     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
 fifth_signoff, release    top     e91975b     release (FAIL)      +1.560     0.000     +0.096    0    0            432,644
+fifth_signoff, repeat     lane    abbe5cb     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+fifth_signoff, repeat     top     abbe5cb     sign-off (OPEN)     +1.560     0.000     +0.096    0    0            432,644
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -119,4 +121,6 @@ The records are:
   on the top (excerpts in ``lane_signoff_e91975b.txt``,
   ``top_signoff_e91975b.txt``, ``lane_release_e91975b.txt`` and
   ``top_release_e91975b.txt``, crossing report in ``crossings_e91975b.txt``,
-  divider reset tables in ``divider_reset_e91975b.txt``).
+  divider reset tables in ``divider_reset_e91975b.txt``), and its repeat
+  on a clean clone of abbe5cb on another machine with the same figures
+  (section 6).

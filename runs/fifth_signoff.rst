@@ -204,3 +204,42 @@ in release 1.0.
   in 14 minutes 19 seconds, with the lane's sign-off running beside it, and
   on one of 8694506, which records this run's sign-off figures, in 13
   minutes 42 seconds beside the top's release run.
+
+6. Repeat on Another Machine
+============================
+
+``make signoff`` (``THREADS=4``, without ``--record``) ran again on a clean
+clone of commit abbe5cb, which changes nothing of the design, the flow or
+the layout against e91975b, with an empty build folder on a newly set up
+machine, on 2026-12-22 from 08:33 to 11:10 UTC. It tried the six 'tool:'
+rows of the top once more.
+
+======================  =============================================================
+Part                    Result
+======================  =============================================================
+Lane                    SIGNOFF PASS (30 passed; record 16 of 16 items against
+                        ``runs/signoff.csv``)
+Top                     SIGNOFF OPEN (30 passed; drc open on the six 'tool:' rows
+                        alone, each with the same 13 windows that the notch cuts;
+                        record 17 of 17 items)
+Top figures             setup +1.560 ns, hold +0.096 ns, power 93.31 mW, cell area
+                        432,644 um2, the same as in sections 1 and 3
+Project checks          every check passed; the crossing report equals
+                        ``crossings_e91975b.txt`` line for line below its header,
+                        and the divider tables equal ``divider_reset_e91975b.txt``
+Window density          lowest window 25.53% (Metal3) over its part inside the
+                        outline, as in section 2
+======================  =============================================================
+
+The density deck still counts the notch as empty, so the 'tool:' rows
+stand, with this run named in their reasons. ``make ci`` passed in CI's own
+environment on a clean clone of abbe5cb in 12 minutes 19 seconds, with
+this run's build beside it.
+
+Excerpt of the top's run (``build/top/signoff.log``)::
+
+    OPEN  drc          3 of 9 items passed, 6619 s
+            fail rule/AFil.g2: 13 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (2400.00, 800.00) in fdec, (3185.60, 1200.00) in fdec, (3185.60, 800.00) in fdec and 10 more [open: tool: ...]
+            (M1Fil.h to M5Fil.h the same, 13 windows each)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN fdec (not signed off): 30 passed; open: drc; not applicable: frozen, rebuilt, faults

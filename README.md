@@ -64,7 +64,7 @@ layout, so its figures stand for the head of the repository.
 | Routed top netlist against the RTL | equivalent | equivalent | make checks in make signoff, e91975b |
 | Hand-off abstract: L outline, notch free | no shape in the notch | passes; four faulty copies fail | make handoff in make signoff, e91975b |
 | Top timing model against the flat top | within 2% of the period | within 0.15 ns at both corners | make checks in make signoff, e91975b |
-| `make ci` | under 20 minutes | 13.7 minutes in CI's environment, beside the top's release run | clean clone of 8694506 |
+| `make ci` | under 20 minutes | 12.3 minutes in CI's environment, beside a `make signoff` build (13.7 minutes on 8694506) | clean clone of abbe5cb |
 
 ## Closed
 
@@ -121,8 +121,10 @@ layout, so its figures stand for the head of the repository.
   gives each a cover from 25.53% to 52.88% over its part inside the
   outline and a gap of 0.000 to the limit of 25% (make signoff, e91975b).
   The six items stand in `signoff/pending` with reasons that start with
-  'tool:', and `check-window-density` stands in for them and passes (lowest
-  window 25.53%, Metal3). The top's sign-off is OPEN for this reason alone. The
+  'tool:'. Tried again in `make signoff` on a clean clone of abbe5cb on
+  another machine, they failed on the same 13 windows with the same figures
+  (record fifth_signoff, section 6), and `check-window-density` stands in
+  for them and passes (lowest window 25.53%, Metal3). The top's sign-off is OPEN for this reason alone. The
   chip completes those windows with the equalizer and its fill in the
   notch.
 - **Insertion aim.** The latest register at 3.888 ns meets the limit of
