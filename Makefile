@@ -39,7 +39,8 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
         top-synth top-floorplan top-scan top-pdn top-global-place top-place \
         top-check top-timing top-picture top-early \
         top-cts top-global-route top-fill top-detail-route top-eco top-density-fill top-gds top-views \
-        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff
+        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff \
+        eco-src
 
 all: lane top
 
@@ -391,6 +392,31 @@ top-signoff: build/top/final.def build/top/views/fdec.gds build/top/synth/synth.
 	@echo "== top sign-off"
 	@$(SIGNOFF) signoff/fdec.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/top/signoff > build/top/signoff.log 2>&1; \
 	    status=$$?; tail -4 build/top/signoff.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO 1: counters keep an event that meets their clear
+# ----------------------------------------------------------------------------
+
+# The RTL, model and bench of the base stay as they are. Their patched copy
+# lives in build/eco/src, with the cases that its generator writes.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fdec_eco1.json"))["files"]))')
+
+build/eco/src.stamp: $(TOP_RTL) $(LANE_RTL) tb/fdec_tb.sv model/fdec_model.py model/gen_cases.py $(wildcard tests/cases/*/*.hex) \
+        $(ECO_PATCHES) FORCE
+	$(stamp)
+$(ECO_RTL) $(ECO_SRC)/tb/fdec_tb.sv &: build/eco/src.stamp
+	@echo "== ECO sources"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb model $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
+	@touch $(ECO_RTL) $(ECO_SRC)/tb/fdec_tb.sv
+
+eco-src: $(ECO_RTL) $(ECO_SRC)/tb/fdec_tb.sv
 
 # ----------------------------------------------------------------------------
 # Hand-off
