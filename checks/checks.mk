@@ -6,7 +6,11 @@
 .PHONY: checks check-scan-lane check-scan-top check-reset-x check-divider check-flat-timing check-crossings \
         check-antenna check-equiv-top check-lef-outline check-liberty-top check-window-density check-fill-bound
 
-CHECKS      := build/checks
+# The top's build, hand-off and check folders, which the ECO's checks name
+# in place of the base's
+TOP_DIR     ?= build/top
+HANDOFF     ?= build/handoff
+CHECKS      ?= build/checks
 CHECK_HOOKS := tools/check_hooks.tcl
 export CHECK_HOOKS
 CHECK_SIM   := tools/checks_sim.sh
@@ -33,14 +37,14 @@ checks:
 # Each level is checked on its routed views once they exist, else on its
 # placed netlist with wires estimated from the placement
 LANE_ROUTED  := $(wildcard build/lane/views/fdec_lane.v)
-TOP_ROUTED   := $(wildcard build/top/views/fdec.v)
+TOP_ROUTED   := $(wildcard $(TOP_DIR)/views/fdec.v)
 LANE_NETLIST := $(if $(LANE_ROUTED),build/lane/views/fdec_lane.v,build/lane/placed.v)
-TOP_NETLIST  := $(if $(TOP_ROUTED),build/top/views/fdec.v,build/top/placed.v)
+TOP_NETLIST  := $(if $(TOP_ROUTED),$(TOP_DIR)/views/fdec.v,$(TOP_DIR)/placed.v)
 BOTH_ROUTED  := $(and $(LANE_ROUTED),$(TOP_ROUTED))
 CHECK_BLOCK_VIEWS = $(or $(TOP_BLOCK_VIEWS),$(LANE_VIEWS))
 
 lane_spef = $(if $(LANE_ROUTED),build/lane/views/fdec_lane_$(1).spef,$(CHECKS)/parasitics/lane.spef)
-top_spef  = $(if $(TOP_ROUTED),build/top/views/fdec_$(1).spef,$(CHECKS)/parasitics/top.spef)
+top_spef  = $(if $(TOP_ROUTED),$(TOP_DIR)/views/fdec_$(1).spef,$(CHECKS)/parasitics/top.spef)
 
 PARASITICS := lane $(if $(LANE_ROUTED),routed with extracted SPEF,placed with estimated wires), \
               top $(if $(TOP_ROUTED),routed with extracted SPEF,placed with estimated wires)
@@ -60,9 +64,9 @@ define estimate
 	@$(if $(LANE_ROUTED),true,LEVEL=lane BUILD=build/lane PLACED=build/lane/5_detail_place.odb \
 	    SPEF=$(CHECKS)/parasitics/lane.spef $(PNR) checks/parasitics.tcl > $(CHECKS)/parasitics/lane.log 2>&1) \
 	    || (tail -20 $(CHECKS)/parasitics/lane.log; exit 1)
-	$(if $(TOP_ROUTED),,$(call need,build/top/5_detail_place.odb))
+	$(if $(TOP_ROUTED),,$(call need,$(TOP_DIR)/5_detail_place.odb))
 	@$(if $(TOP_ROUTED),true,LEVEL=top BUILD=build/top BLOCK_VIEWS="$(CHECK_BLOCK_VIEWS)" \
-	    PLACED=build/top/5_detail_place.odb SPEF=$(CHECKS)/parasitics/top.spef \
+	    PLACED=$(TOP_DIR)/5_detail_place.odb SPEF=$(CHECKS)/parasitics/top.spef \
 	    $(PNR) checks/parasitics.tcl > $(CHECKS)/parasitics/top.log 2>&1) \
 	    || (tail -20 $(CHECKS)/parasitics/top.log; exit 1)
 endef
@@ -129,11 +133,11 @@ check-scan-top:
 # The synthesized netlists run at zero delay
 check-reset-x:
 	@echo "== reset from unknown, synthesized netlists"
-	$(call need,build/top/synth/synth.v build/lane/synth/synth.v $(LANE_NETLIST) $(TOP_NETLIST))
+	$(call need,$(TOP_DIR)/synth/synth.v build/lane/synth/synth.v $(LANE_NETLIST) $(TOP_NETLIST))
 	$(estimate)
 	@mkdir -p $(CHECKS)/reset_x
 	@$(CHECK_SIM) reset_x_tb $(CHECKS)/reset_x/synth.log "RESET DONE" \
-	    checks/reset_x_tb.sv build/top/synth/synth.v build/lane/synth/synth.v $(CELL_MODELS)
+	    checks/reset_x_tb.sv $(TOP_DIR)/synth/synth.v build/lane/synth/synth.v $(CELL_MODELS)
 	@grep -E "samples unknown" $(CHECKS)/reset_x/synth.log
 	@echo "== reset from unknown ($(PARASITICS), $(DELAYS))"
 	$(call write_sdf,top,func,slow,$(BOTH_ROUTED))
@@ -157,11 +161,11 @@ endef
 
 check-divider:
 	@echo "== divider, synthesized netlists at zero delay"
-	$(call need,build/top/synth/synth.v build/lane/synth/synth.v $(LANE_NETLIST) $(TOP_NETLIST))
+	$(call need,$(TOP_DIR)/synth/synth.v build/lane/synth/synth.v $(LANE_NETLIST) $(TOP_NETLIST))
 	$(estimate)
 	@mkdir -p $(CHECKS)/divider
 	@$(CHECK_SIM) divider_tb $(CHECKS)/divider/synth.log "DIVIDER DONE" \
-	    checks/divider_tb.sv build/top/synth/synth.v build/lane/synth/synth.v $(CELL_MODELS)
+	    checks/divider_tb.sv $(TOP_DIR)/synth/synth.v build/lane/synth/synth.v $(CELL_MODELS)
 	@echo "$$(grep -c ' pass$$' $(CHECKS)/divider/synth.log) cases pass"
 	$(call divider_netlist,slow,$(BOTH_ROUTED))
 	$(call divider_netlist,fast,$(BOTH_ROUTED))
@@ -240,7 +244,7 @@ ANTENNA_OUT   = $(abspath $(CHECKS))/antenna
 
 check-antenna:
 	@echo "== antennas, stricter form of the kit's deck, top GDS with the lanes"
-	$(call need,build/top/views/fdec.gds $(ANTENNA_DECK))
+	$(call need,$(TOP_DIR)/views/fdec.gds $(ANTENNA_DECK))
 	@mkdir -p $(CHECKS)/antenna
 	@python3 checks/antenna_deck.py $(ANTENNA_DECK) $(CHECKS)/antenna/strict.drc
 	@for probe in bad late good; do \
@@ -254,7 +258,7 @@ check-antenna:
 	        || { echo "antenna check misjudged probe $$probe"; cat $(CHECKS)/antenna/probe_$$probe.txt; exit 1; }; \
 	    echo "probe $$probe: $$(head -1 $(CHECKS)/antenna/probe_$$probe.txt | cut -d, -f2) as expected"; \
 	done
-	@$(ANTENNA_RUN) -rd input=build/top/views/fdec.gds -rd topcell=fdec \
+	@$(ANTENNA_RUN) -rd input=$(TOP_DIR)/views/fdec.gds -rd topcell=fdec \
 	    -rd report=$(ANTENNA_OUT)/top.lyrdb -rd log=$(ANTENNA_OUT)/top.log \
 	    > $(CHECKS)/antenna/top.out 2>&1 || { tail -5 $(CHECKS)/antenna/top.out; exit 1; }
 	@python3 checks/antenna_report.py $(CHECKS)/antenna/top.lyrdb > $(CHECKS)/antenna/top.txt; \
@@ -269,9 +273,9 @@ check-antenna:
 # RTL with the lanes and SRAMs compared at their pins and scan held off.
 check-equiv-top:
 	@echo "== equivalence, routed top netlist against the RTL, lanes as black boxes"
-	$(call need,build/top/final.v build/top/synth/synth.v)
+	$(call need,$(TOP_DIR)/final.v $(TOP_DIR)/synth/synth.v)
 	@EQ_BLACKBOX=fdec_lane EQ_CONSTANTS="scan_en: 0, scan_mode: 0" \
-	    $(EQUIV) top fdec build/top/final.v "clk_sym scan_clk" $(TOP_RTL)
+	    $(EQUIV) top fdec $(TOP_DIR)/final.v "clk_sym scan_clk" $(TOP_RTL)
 
 # ----------------------------------------------------------------------------
 # Hand-off abstracts against the die outline
@@ -285,18 +289,18 @@ OUTLINE_CHECK = $(or $(PYTHON_EXE),python3) checks/lef_outline.py
 
 check-lef-outline:
 	@echo "== hand-off abstracts against the die outline"
-	$(call need,build/handoff/fdec/fdec.lef build/top/final.def build/handoff/fdec_lane/fdec_lane.lef build/lane/final.def)
+	$(call need,$(HANDOFF)/fdec/fdec.lef $(TOP_DIR)/final.def $(HANDOFF)/fdec_lane/fdec_lane.lef build/lane/final.def)
 	@mkdir -p $(CHECKS)/outline
 	@for probe in obstruction pin missing box; do \
-	    $(OUTLINE_CHECK) --probe $$probe build/handoff/fdec/fdec.lef build/top/final.def \
+	    $(OUTLINE_CHECK) --probe $$probe $(HANDOFF)/fdec/fdec.lef $(TOP_DIR)/final.def \
 	        $(CHECKS)/outline/probe_$$probe.lef || exit 1; \
-	    if $(OUTLINE_CHECK) $(CHECKS)/outline/probe_$$probe.lef build/top/final.def > $(CHECKS)/outline/probe_$$probe.txt; then \
+	    if $(OUTLINE_CHECK) $(CHECKS)/outline/probe_$$probe.lef $(TOP_DIR)/final.def > $(CHECKS)/outline/probe_$$probe.txt; then \
 	        echo "outline check passed probe $$probe"; cat $(CHECKS)/outline/probe_$$probe.txt; exit 1; fi; \
 	    echo "probe $$probe: $$(grep -m1 '^FAIL' $(CHECKS)/outline/probe_$$probe.txt)"; \
 	done
 	@status=0; \
-	$(OUTLINE_CHECK) build/handoff/fdec/fdec.lef build/top/final.def || status=1; \
-	$(OUTLINE_CHECK) build/handoff/fdec_lane/fdec_lane.lef build/lane/final.def || status=1; \
+	$(OUTLINE_CHECK) $(HANDOFF)/fdec/fdec.lef $(TOP_DIR)/final.def || status=1; \
+	$(OUTLINE_CHECK) $(HANDOFF)/fdec_lane/fdec_lane.lef build/lane/final.def || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -319,10 +323,10 @@ LIBERTY_OUT   := $(CHECKS)/liberty
 define liberty_flat
 	@mkdir -p $(LIBERTY_OUT)/$(1)
 	@MODE=func CORNER=$(1) CLOCKS=propagated BUILD=$(CHECKS) FLAT=$(LIBERTY_OUT)/$(1)/flat.txt \
-	    LANE_NETLIST=build/lane/views/fdec_lane.v TOP_NETLIST=build/top/views/fdec.v \
-	    LANE_SPEF=build/lane/views/fdec_lane_$(1).spef TOP_SPEF=build/top/views/fdec_$(1).spef \
+	    LANE_NETLIST=build/lane/views/fdec_lane.v TOP_NETLIST=$(TOP_DIR)/views/fdec.v \
+	    LANE_SPEF=build/lane/views/fdec_lane_$(1).spef TOP_SPEF=$(TOP_DIR)/views/fdec_$(1).spef \
 	    $(PNR) checks/liberty_flat.tcl > $(LIBERTY_OUT)/$(1)/flat.log 2>&1 || (tail -20 $(LIBERTY_OUT)/$(1)/flat.log; exit 1)
-	@$(LIBERTY_CHECK) wrap build/top/views/fdec.v build/handoff/fdec/fdec_func.sdc $(LIBERTY_OUT)/$(1)/flat.txt \
+	@$(LIBERTY_CHECK) wrap $(TOP_DIR)/views/fdec.v $(HANDOFF)/fdec/fdec_func.sdc $(LIBERTY_OUT)/$(1)/flat.txt \
 	    $(LIBERTY_OUT)/$(1)
 endef
 
@@ -336,22 +340,22 @@ endef
 
 check-liberty-top:
 	@echo "== top Liberty views in a context against the flat top, func, slow and fast corners"
-	$(call need,build/handoff/fdec/fdec_slow.lib build/handoff/fdec/fdec_typ.lib build/handoff/fdec/fdec_fast.lib \
-	    build/handoff/fdec/fdec_func.sdc build/top/views/fdec.v build/lane/views/fdec_lane.v \
-	    build/top/views/fdec_slow.spef build/lane/views/fdec_lane_slow.spef \
-	    build/top/views/fdec_fast.spef build/lane/views/fdec_lane_fast.spef)
+	$(call need,$(HANDOFF)/fdec/fdec_slow.lib $(HANDOFF)/fdec/fdec_typ.lib $(HANDOFF)/fdec/fdec_fast.lib \
+	    $(HANDOFF)/fdec/fdec_func.sdc $(TOP_DIR)/views/fdec.v build/lane/views/fdec_lane.v \
+	    $(TOP_DIR)/views/fdec_slow.spef build/lane/views/fdec_lane_slow.spef \
+	    $(TOP_DIR)/views/fdec_fast.spef build/lane/views/fdec_lane_fast.spef)
 	$(call liberty_flat,slow)
-	$(call liberty_context,slow,build/handoff/fdec/fdec_typ.lib,cycles,probe)
+	$(call liberty_context,slow,$(HANDOFF)/fdec/fdec_typ.lib,cycles,probe)
 	@$(LIBERTY_CHECK) compare $(LIBERTY_OUT)/slow/flat.txt $(LIBERTY_OUT)/slow/ports_probe.txt \
 	    $(LIBERTY_OUT)/slow/ports_probe.txt $(LIBERTY_OUT)/slow/table_probe.txt --limit $(LIBERTY_LIMIT) --expect-fail \
 	    > $(LIBERTY_OUT)/slow/probe.txt \
 	    || { echo "the typical view passed against the slow flat top"; cat $(LIBERTY_OUT)/slow/probe.txt; exit 1; }
 	@echo "probe typical view: $$(grep -c '^beyond the limit (cycles)' $(LIBERTY_OUT)/slow/probe.txt) group figures beyond the limit, as expected"
-	$(call liberty_context,slow,build/handoff/fdec/fdec_slow.lib,raw,raw)
-	$(call liberty_context,slow,build/handoff/fdec/fdec_slow.lib,cycles,cycles)
+	$(call liberty_context,slow,$(HANDOFF)/fdec/fdec_slow.lib,raw,raw)
+	$(call liberty_context,slow,$(HANDOFF)/fdec/fdec_slow.lib,cycles,cycles)
 	$(call liberty_flat,fast)
-	$(call liberty_context,fast,build/handoff/fdec/fdec_fast.lib,raw,raw)
-	$(call liberty_context,fast,build/handoff/fdec/fdec_fast.lib,cycles,cycles)
+	$(call liberty_context,fast,$(HANDOFF)/fdec/fdec_fast.lib,raw,raw)
+	$(call liberty_context,fast,$(HANDOFF)/fdec/fdec_fast.lib,cycles,cycles)
 	@status=0; \
 	for corner in slow fast; do \
 	    echo "-- $$corner corner"; \
@@ -372,13 +376,13 @@ DENSITY_CHECK = $(or $(PYTHON_EXE),python3) checks/window_density.py
 
 check-window-density:
 	@echo "== window density of the top inside its outline"
-	$(call need,build/top/views/fdec.gds)
+	$(call need,$(TOP_DIR)/views/fdec.gds)
 	@mkdir -p $(CHECKS)/density
 	@$(DENSITY_CHECK) --write-probe $(CHECKS)/density/probe.gds probe
 	@if $(DENSITY_CHECK) $(CHECKS)/density/probe.gds probe > $(CHECKS)/density/probe.txt; then \
 	    echo "the density check passed its probe at 10% cover"; cat $(CHECKS)/density/probe.txt; exit 1; fi
 	@echo "probe at 10% cover: $$(grep -c 'FAIL$$' $(CHECKS)/density/probe.txt) rules failed, as expected"
-	@$(DENSITY_CHECK) --windows build/top/views/fdec.gds fdec > $(CHECKS)/density/fdec.txt; \
+	@$(DENSITY_CHECK) --windows $(TOP_DIR)/views/fdec.gds fdec > $(CHECKS)/density/fdec.txt; \
 	    status=$$?; cat $(CHECKS)/density/fdec.txt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -393,7 +397,7 @@ check-window-density:
 # so does a negative slack. FILL_LANE_DEF and FILL_TOP_DEF name other DEFs.
 FILL_BOUND        := $(CHECKS)/fill_bound
 FILL_LANE_DEF     ?= build/lane/final.def
-FILL_TOP_DEF      ?= build/top/final.def
+FILL_TOP_DEF      ?= $(TOP_DIR)/final.def
 FILL_BLOCK_VIEWS  := build/lane/views/fdec_lane.lef build/lane/views/fdec_lane_slow.lib \
                      build/lane/views/fdec_lane_fast.lib
 FILL_BOUND_CHECK   = python3 checks/fill_bound.py

@@ -75,7 +75,11 @@ scan_out        out  4      scan_clk      Chain outputs
 Registers are 32 bits wide and are reached by register packets. A read of an
 unlisted address returns 0, and a write to it or to a read-only register has
 no effect. Counters are 16 bits, read as the low half, stop at 0xFFFF, and are
-cleared by a write of any value. The register map is shown below.
+cleared by a write of any value. An event in the cycle of the write is kept,
+so the counter then reads 1, also when it held 0xFFFF. The events of
+PACKETS, CRC_ERRORS, DROPS, REG_ERRORS and ALIGN_ERRORS come from the same
+packet words as the write itself and never fall in its cycle, while those of
+LOCK_LOSSES, REARMS and CW_EVENTS can. The register map is shown below.
 
 =========  ===============  ====  ===========  ==============================================
 Address    Name             Type  Reset        Function
@@ -104,7 +108,9 @@ below.
 =====================================================  ============================================================
 Case                                                   Outcome
 =====================================================  ============================================================
-Counter cleared by a write in the cycle it counts      The clear wins and the event is lost
+Counter cleared by a write in the cycle it counts      The counter reads 1 afterwards: the event counts after the
+                                                       clear. Release 1.1 and earlier: the clear wins and the
+                                                       event is lost
 Two register packets in one frame                      Applied in line order, each after its own CRC
 Read of a counter in the cycle it counts               The value before the increment is returned
 Write to CONTROL while a block is decoded              Lanes see the new value from the next clk_sym or clk_dec edge

@@ -392,6 +392,15 @@ counter.
 CRC_ERRORS counts every packet whose CRC fails, whether it is a data, idle or
 register packet, or a packet dropped for want of space.
 
+A counter increments by one in each clk_pkt cycle in which its event is
+asserted, up to 0xFFFF. A register write to a counter loads it with its event
+of the same cycle, so it reads 1 afterwards when an event met the write and
+0 otherwise. Release 1.1 and earlier loaded 0 and lost that event. The
+events of a register packet and of the packets around it are registered from
+one word a cycle, so only LOCK_LOSSES, REARMS and the CW_EVENTS counters can
+count in the cycle of a write to them. A reset of the clk_pkt domain clears
+every counter at once, also in the cycle of a write.
+
 4.6 Buffer
 ----------
 

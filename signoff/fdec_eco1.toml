@@ -3,7 +3,8 @@
 # Sign-off configuration of the top after ECO 1
 # ----------------------------------------------------------------------------
 # The same limits as the top, on the patched copy of the design that make
-# writes to build/eco/src. The kit's density deck runs on one core over the
+# writes to build/eco/src, with a frozen table against the routed top of
+# release 1.1. The kit's density deck runs on one core over the
 # whole L and its fill, for about three hours: every tool's time-out is raised
 # sixfold.
 patience = 6
@@ -80,6 +81,44 @@ output_ns = [0.0, 1.875]
 what   = "latch"
 names  = ["lockup_*"]
 reason = "lockup latches where top scan chain 16 passes between clock domains"
+
+# ----------------------------------------------------------------------------
+# Frozen from release 1.1
+# ----------------------------------------------------------------------------
+
+# The start is the routed and filled top that make rebuilds from release
+# 1.1's sources. TopMetal2 and TopVia2 hold only the top's grid and fill,
+# which the ECO leaves alone; the layers below carry rerouted wires and
+# renewed fill. The fill and decap cells under the new cells are not counted
+# as placement by the check, and no gate is replaced, so nothing is excepted.
+[frozen]
+start  = "build/top/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopMetal2", "TopVia2"]
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# No start cell moves, at most the planned cells are added (24 for the
+# change and 144 spares, Floorplan and Clocking, ECO 1), and the top's
+# slack stays within 20 ps of release 1.1's (+1.560 ns setup, +0.096 ns hold)
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 168
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 1.540
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.076
 
 # ----------------------------------------------------------------------------
 # Layout
