@@ -669,18 +669,22 @@ when it equals the term on every pattern, nearest to bit 0 first. The
 sign-off's equivalence check then proves the netlist against the
 resynthesized RTL.
 
-The cells of the change are shown below.
+Each tap must stay within the fanout limit of 8, so a net already at 8
+loads is passed over for another copy of its term, which may be inverted.
+Where both terms are found as they are, one ``sg13g2_a21o_1`` makes the
+gate. Otherwise an ``sg13g2_nor2b_1`` (one term inverted) or an
+``sg13g2_nor2_1`` (both) forms the AND of the terms, and an ``sg13g2_or2_1``
+adds it to ``D_old``. REG_ERRORS counts an invalid register packet or a
+dropped read, and no net of the netlist carries that sum, only its
+complement. The cells of the change are shown below.
 
-===================  =====================================  =====
-Counters             Cells                                  Count
-===================  =====================================  =====
-22 counters          ``sg13g2_a21o_1`` (A1 clear, A2 event) 22
-REG_ERRORS           ``sg13g2_nor2b_1`` and ``sg13g2_or2_1``  2
-===================  =====================================  =====
-
-REG_ERRORS counts an invalid register packet or a dropped read, and no net
-of the netlist carries that sum, only its complement, which the ``nor2b``
-input takes.
+=======================================  ========  =====
+Counters                                 Cells     Count
+=======================================  ========  =====
+13, both terms as found                  1 each    13
+10, a term inverted (9 clears, 1 event)  2 each    20
+Total                                              33
+=======================================  ========  =====
 
 10.2 Placement, Routing and Fill
 --------------------------------
@@ -725,7 +729,7 @@ sg13g2_buf_2       1      Drive and delay
 sg13g2_tielo       1      Ties the group's inputs
 =================  =====  ==================================================
 
-Sixteen groups hold 144 cells. The ECO therefore adds 168 cells: 24 for
+Sixteen groups hold 144 cells. The ECO therefore adds 177 cells: 33 for
 the change and 144 spares. The lanes get no spares in this release.
 
 The band has no spare registers. A trial with one ``sg13g2_dfrbpq_1`` in

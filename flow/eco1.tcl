@@ -42,6 +42,28 @@ foreach inst [$block getInsts] {
     dict lappend rows $y [list $x [[$inst getMaster] getWidth] $inst]
 }
 
+# Runs inside a placement blockage or a region stay as they are, since the
+# legalizer holds a region's room for its own cells
+set closed {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc run_is_closed {lx ly ux uy} {
+    foreach box $::closed {
+        lassign $box bx by bux buy
+        if {$ux > $bx && $lx < $bux && $uy > $by && $ly < $buy} { return 1 }
+    }
+    return 0
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set runs {}
 dict for {y cells} $rows {
     set run {}
@@ -52,7 +74,8 @@ dict for {y cells} $rows {
             lappend run $entry
             continue
         }
-        if {[llength $run]} {
+        if {[llength $run] && ![run_is_closed [lindex $run 0 0] $y [expr {[lindex $run end 0] + [lindex $run end 1]}] \
+                                   [expr {$y + $row_height}]]} {
             set sites [expr {([lindex $run end 0] + [lindex $run end 1] - [lindex $run 0 0]) / $site_width}]
             set decaps [llength [lsearch -all -index 2 -glob [lmap item $run {
                 list [lindex $item 0] [lindex $item 1] [[[lindex $item 2] getMaster] getName]
@@ -150,7 +173,6 @@ set file [open $map_file]
 foreach line [split [read $file] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     lassign $line counter flop old clear clear_polarity event event_polarity
-    if {$clear_polarity ne "true"} { error "eco1: counter $counter has an inverted clear" }
 
     set register [find_inst $flop]
     set d_pin [$register findITerm D]
@@ -159,28 +181,42 @@ foreach line [split [read $file] \n] {
     $d_pin disconnect
     $d_pin connect $d_net
 
-    if {$event_polarity eq "true"} {
+    # One AND-OR cell where both terms are there as they are, else an AND
+    # of the terms as found (a NOR for inverted ones) and an OR
+    set cells {}
+    if {$clear_polarity eq "true" && $event_polarity eq "true"} {
         set gate [new_cell sg13g2_a21o_1 eco1_counter${counter}]
         connect $gate A1 [find_net $clear]
         connect $gate A2 [find_net $event]
         connect $gate B1 [find_net $old]
         connect $gate X  $d_net
-        lappend change_cells $gate
+        lappend cells $gate
     } else {
         set term_net [new_net eco1_counter${counter}_term]
-        set term [new_cell sg13g2_nor2b_1 eco1_counter${counter}_keep]
-        connect $term A   [find_net $event]
-        connect $term B_N [find_net $clear]
-        connect $term Y   $term_net
+        if {$clear_polarity eq "inverted" && $event_polarity eq "inverted"} {
+            set term [new_cell sg13g2_nor2_1 eco1_counter${counter}_keep]
+            connect $term A [find_net $clear]
+            connect $term B [find_net $event]
+        } elseif {$clear_polarity eq "inverted"} {
+            set term [new_cell sg13g2_nor2b_1 eco1_counter${counter}_keep]
+            connect $term A   [find_net $clear]
+            connect $term B_N [find_net $event]
+        } else {
+            set term [new_cell sg13g2_nor2b_1 eco1_counter${counter}_keep]
+            connect $term A   [find_net $event]
+            connect $term B_N [find_net $clear]
+        }
+        connect $term Y $term_net
         set gate [new_cell sg13g2_or2_1 eco1_counter${counter}]
         connect $gate A $term_net
         connect $gate B [find_net $old]
         connect $gate X $d_net
-        lappend change_cells $term $gate
+        lappend cells $term $gate
     }
+    lappend change_cells {*}$cells
 
     lassign [$register getLocation] register_x register_y
-    foreach cell [lrange $change_cells end-[expr {$event_polarity eq "true" ? 0 : 1}] end] {
+    foreach cell $cells {
         place_in_run $cell [expr {$register_x / double($dbu)}] [expr {$register_y / double($dbu)}]
     }
 }

@@ -22,9 +22,10 @@ import random
 import re
 import sys
 
-COUNTERS = 23
-PATTERNS = 4096
-MASK     = (1 << PATTERNS) - 1
+COUNTERS   = 23
+PATTERNS   = 4096
+MAX_FANOUT = 8
+MASK       = (1 << PATTERNS) - 1
 
 ACCESS  = "\\u_packet.reg_access"
 WRITE   = "\\u_packet.reg_write"
@@ -175,10 +176,13 @@ def main():
 
     driver_of = {}
     flop_of = {}
+    loads = {}
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
                 driver_of[net] = name
+            else:
+                loads[net] = loads.get(net, 0) + 1
         if "dfr" in cell and "Q" in pins:
             flop_of[pins["Q"]] = name
 
@@ -206,7 +210,8 @@ def main():
             event = (simulator.value("\\u_packet.evt_reg_error") | (read_access & queue_full)) & MASK
 
         # Prefer the nets that already feed this bit, nearest first
-        # Prefer the nets that already feed this bit, nearest first. A term
+        # Prefer the nets that already feed this bit, nearest first, among
+        # those that can take one more load within the fanout limit. A term
         # may only exist inverted (REG_ERRORS' event), which the gate then
         # takes through an inverting input.
         local = cone(instances, driver_of, old_net)
@@ -214,7 +219,7 @@ def main():
         for term, value in (("clear", clear), ("event", event)):
             found = None
             for polarity, wanted in (("true", value), ("inverted", ~value & MASK)):
-                candidates = by_value.get(wanted, [])
+                candidates = [net for net in by_value.get(wanted, []) if loads.get(net, 0) < MAX_FANOUT]
                 if candidates and value not in (0, MASK):
                     near = [net for net in local if net in candidates]
                     found = (near[0] if near else sorted(candidates)[0], polarity)

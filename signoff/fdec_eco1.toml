@@ -100,7 +100,7 @@ layers = ["TopMetal2", "TopVia2"]
 # ECO targets
 # ----------------------------------------------------------------------------
 
-# No start cell moves, at most the planned cells are added (24 for the
+# No start cell moves, at most the planned cells are added (33 for the
 # change and 144 spares, Floorplan and Clocking, ECO 1), and the top's
 # slack stays within 20 ps of release 1.1's (+1.560 ns setup, +0.096 ns hold)
 
@@ -110,7 +110,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 168
+max    = 177
 
 [[goal]]
 figure = "setup_slack_ns"
