@@ -14,10 +14,27 @@ and was reviewed the same way. R15 to R22 came from the review of the new
 clock plan, which moved the clock root into the channel between ``u_lane0``
 and ``u_lane1``, before it was built. R23 to R29 came from the review of
 the plan for shorter top trees, with the lane pins on trunks of their own
-and the band on six taps, against a routed trial of it. Each was shown with a failing case and
+and the band on six taps, against a routed trial of it. R30 to R34 came
+from the review of ECO 1 (release 1.2), its change and its plan, against
+the routed trials of it, before the release build. Each was shown with a failing case and
 is fixed in the specification or in the floorplan and clocking document, or
 the row gives the reason for no fix, and each is covered by the named run of
 the top-level testbench or by the named check.
+
+The review of ECO 1 also worked the cases below through the change and found
+no fault. A clear meets an event of LOCK_LOSSES, REARMS or a CW_EVENTS
+counter (after its crossing into clk_pkt) and the patched RTL gives 1. The
+events of REG_ERRORS, PACKETS, CRC_ERRORS, DROPS and ALIGN_ERRORS are
+registered from the same word as the write under exclusive conditions, and
+a dropped read needs a read access, so none meets its clear. A clear of a
+counter at 0xFFFF gives 1 with an event and 0 without. A reset of the
+clk_pkt domain, from rst_pkt_n or from rst_sym_n, clears the counters
+asynchronously and wins in the cycle of a write. A read and a write cannot
+fall in one cycle, and the next access comes at least two cycles later and
+sees the new value. Every gate variant of the mapping gives
+``clear & event | D_old``, with ``D_old`` at 0 on all 16 bits while the
+clear is asserted, saturation included, and only functional D pins change,
+so scan shift is untouched.
 
 ===  ==================================================  ========  ==================================================  ==============================
 ID   Failing case                                        Severity  Fix                                                 Covered by
@@ -192,4 +209,45 @@ R28  The flow set four taps where the plan had six, the  low       Lengths and g
 
 R29  The As Built figures and R1 quoted 3bb43c9.         low       Both give the figures of the release's sign-off     Crossing report of make
                                                                    run.                                                signoff.
+
+R30  The ECO stage rewires 66 nets whose pins it does    medium    None in release 1.2. Holding every other net out    Rerouted-net count of the ECO
+     not touch, 11 of them clock nets: the router's                of the router's session needs the held nets made    stage and the sign-off's
+     repair passes move neighbours of the new wires.               special in a scratch session and the new wiring     nets_rerouted; crossing report
+     The clk_sym trunk into u_clocks.u_sym_mux is 43 um            spliced back, which was not built in time. The      of make eco-checks; setup and
+     shorter, the clk_sym tree root 34 um longer and               moved wires, their figures and the crossing         hold goals.
+     the clk_dec lane trunk 22 um longer, now on Metal5            report's differences are recorded and listed as
+     above the lane1 reset line (net5169), which gains             open, and the setup and hold goals are met.
+     30 fF. Setup on the untouched path from
+     u_resets.lane1_sym_retime to lockup_0_3_1 falls
+     from +1.560 to +1.542 ns, 2 ps above its goal,
+     fast hold from +0.096 to +0.092 ns, and the latest
+     register moves from 3.888 to 3.906 ns. The frozen
+     clock tree item compares cells, places and sinks,
+     not wires, and passes.
+
+R31  The upper row of spare groups (y 2,720 um) lay      low       The grid covers the band's rows below the SRAM      Spare placement of the ECO
+     inside the SRAM placement blockages (y 2,676.69 to            blockages, and a spare takes only a run within 100  stage.
+     2,823.66 um) in six of the eight columns, and each            um of its group point, else the stage fails
+     spare took the nearest run of its width at any                (Floorplan and Clocking, Spare Cells).
+     distance. Spares stood up to 500 um from their
+     group point, three tie nets spanned 760 to 800 um,
+     and 173 band cells were more than 325 um from the
+     nearest nor2 spare, the farthest 454 um.
+
+R32  Registers are 15% of the band's cells and the       low       None. A spare register passes the frozen clock      Frozen check of the ECO's
+     spare groups hold none, so a later fix that needs             tree only as an exception, and this ECO's           sign-off.
+     a register cannot be made in metal alone. The                 exceptions are kept to what the change removes or
+     trial's spare register was an sg13g2_dfrbpq_1,                moves. The plan states that a fix needing a
+     while every register of the top is a scan register            register needs base layers.
+     that check-scan-top counts.
+
+R33  runs/signoff.csv had no fdec_eco1 rows, so the      low       The release's make signoff runs with                Record check of the ECO's
+     record check of the ECO's sign-off ends in ERROR              SIGNOFF_ARGS=--record and its rows are committed.   sign-off.
+     and the ECO'd top fails however the other checks
+     end.
+
+R34  Three ECO trials decided the plan (16 pins at a     low       Recorded with their failing lines and the changes   Run table and record eco1.
+     fanout of 9, spare registers failing the frozen               that followed (record eco1).
+     clock tree, DPL-0038 under a placement blockage)
+     and stood only in commit messages.
 ===  ==================================================  ========  ==================================================  ==============================

@@ -709,11 +709,13 @@ The band's logic is mostly AND-OR selection (``a22oi``, 15% of its cells),
 inverters and buffers (32%), registers (15%), XNOR gates of the CRCs (10%),
 and NAND, NOR and OAI gates (12%). Its data flows along the band from the
 merge to the packet buffer SRAMs and the output on the north edge, and the
-register unit sits in its western third. The spare groups are therefore spread
-evenly over the band, on a grid of eight columns by two rows, so that every
-cell of the band is within about 220 um across and 105 um upright of a group,
-about 0.1 ns of wire for a fix made in metal alone. Each group holds the
-kinds below, with all inputs on the group's tie cell, outputs open and
+register unit sits in its western third. The spare groups are therefore
+spread evenly over the band's rows below the SRAMs and their blockages, on a
+grid of eight columns by two rows, and each spare takes a run within 100 um
+of its group's point, else the stage fails. Every logic cell of the band is
+then within about 220 um across and 200 um upright of a group, at most about
+0.15 ns of wire for a fix made in metal alone. Each group holds the kinds
+below, with all inputs on the group's tie cell, outputs open and
 dont_touch set.
 
 =================  =====  ==================================================

@@ -80,7 +80,8 @@ dict for {y cells} $rows {
             set decaps [llength [lsearch -all -index 2 -glob [lmap item $run {
                 list [lindex $item 0] [lindex $item 1] [[[lindex $item 2] getMaster] getName]
             }] sg13g2_decap*]]
-            dict lappend runs $sites [list [lindex $run 0 0] $y $decaps [lmap item $run { lindex $item 2 }]]
+            dict lappend runs $sites [list [lindex $run 0 0] $y $decaps [lmap item $run { lindex $item 2 }] \
+                [expr {[lindex $run end 0] + [lindex $run end 1]}]]
         }
         set run [expr {$free ? [list $entry] : {}}]
     }
@@ -88,37 +89,113 @@ dict for {y cells} $rows {
 
 set removed_fillers {}
 
-# Places a new cell in the nearest run of its width to a point (um)
-proc place_in_run {inst x_um y_um} {
-    global runs block site_width removed_fillers dbu
+# Places a new cell in the nearest run of its width to a point (um). Where
+# the band is sparse no run has the cell's width within reach, so the
+# nearest longer run gives up its first cells, and fillers take the sites
+# left over beside the new cell.
+set filler_1 [$db findMaster sg13g2_fill_1]
+set filler_2 [$db findMaster sg13g2_fill_2]
+set added_fillers 0
+
+proc nearest_run {widths x y {decap_cost 20}} {
+    global runs dbu
+    set best {}
+    set best_cost 0
+    foreach sites $widths {
+        if {![dict exists $runs $sites]} continue
+        set index 0
+        foreach run [dict get $runs $sites] {
+            lassign $run run_x run_y decaps fillers run_ux
+            set near_x [expr {min(max($x, $run_x), $run_ux)}]
+            set cost [expr {abs($near_x - $x) + abs($run_y - $y) + $decaps * $decap_cost * $dbu}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best [list $sites $index]
+                set best_cost $cost
+            }
+            incr index
+        }
+    }
+    return $best
+}
+
+proc add_filler {master x y orient} {
+    global block added_fillers
+    set filler [odb::dbInst_create $block $master eco1_filler_$added_fillers]
+    $filler setOrient $orient
+    $filler setLocation $x $y
+    $filler setPlacementStatus PLACED
+    incr added_fillers
+}
+
+proc place_in_run {inst x_um y_um {reach_um 0}} {
+    global runs site_width removed_fillers dbu block filler_1 filler_2
     set sites [expr {[[$inst getMaster] getWidth] / $site_width}]
-    if {![dict exists $runs $sites]} { error "eco1: no free run of $sites sites" }
     set x [expr {round($x_um * $dbu)}]
     set y [expr {round($y_um * $dbu)}]
-    set best -1
-    set best_cost 0
-    set index 0
-    foreach run [dict get $runs $sites] {
-        lassign $run run_x run_y decaps
-        set cost [expr {abs($run_x - $x) + abs($run_y - $y) + $decaps * 20 * $dbu}]
-        if {$best < 0 || $cost < $best_cost} {
-            set best $index
-            set best_cost $cost
-        }
-        incr index
-    }
-    if {$best < 0} { error "eco1: no free run of $sites sites left" }
-    lassign [lindex [dict get $runs $sites] $best] run_x run_y decaps fillers
-    dict set runs $sites [lreplace [dict get $runs $sites] $best $best]
+    set reach [expr {$reach_um * $dbu}]
 
+    # A run of exactly the cell's width within reach, else the nearest
+    # longer one
+    set found [nearest_run [list $sites] $x $y]
+    if {$found ne ""} {
+        lassign [lindex [dict get $runs [lindex $found 0]] [lindex $found 1]] run_x run_y
+        if {$reach > 0 && abs($run_x - $x) + abs($run_y - $y) > $reach} { set found "" }
+    }
+    if {$found eq ""} {
+        set longer [lsort -integer [lmap width [dict keys $runs] { expr {$width >= $sites + 4 ? $width : [continue]} }]]
+        set found [nearest_run $longer $x $y 0]
+        if {$found eq ""} { error "eco1: no free run for [$inst getName]" }
+    }
+    lassign $found width index
+    lassign [lindex [dict get $runs $width] $index] run_x run_y decaps fillers
+    dict set runs $width [lreplace [dict get $runs $width] $index $index]
     set orient [[lindex $fillers 0] getOrient]
-    foreach filler $fillers {
+
+    # In a longer run the cell starts at the run's cell nearest the point,
+    # with a filler on each side that is not the run's end, so that no decap
+    # cell touches it
+    set start 0
+    if {$width != $sites} {
+        set best_distance -1
+        set position 0
+        foreach filler $fillers {
+            set distance [expr {abs([lindex [$filler getLocation] 0] - $x)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best_distance $distance
+                set start $position
+            }
+            incr position
+        }
+    }
+    set cell_x [lindex [[lindex $fillers $start] getLocation] 0]
+    if {$reach > 0 && abs($cell_x - $x) + abs($run_y - $y) > $reach} {
+        error "eco1: [$inst getName] finds no run within $reach_um um"
+    }
+    set left_pad [expr {$start > 0 ? 2 : 0}]
+    set need [expr {$width == $sites ? $sites : $left_pad + $sites + 1}]
+    set taken 0
+    foreach filler [lrange $fillers $start end] {
+        if {$taken >= $need} break
+        incr taken [expr {[[$filler getMaster] getWidth] / $site_width}]
         lappend removed_fillers [$filler getName]
         odb::dbInst_destroy $filler
     }
+    if {$taken < $sites + $left_pad} { error "eco1: the run at [$inst getName] is too short" }
+
+    if {$left_pad} { add_filler $filler_2 $cell_x $run_y $orient }
+    set place_x [expr {$cell_x + $left_pad * $site_width}]
     $inst setOrient $orient
-    $inst setLocation $run_x $run_y
+    $inst setLocation $place_x $run_y
     $inst setPlacementStatus PLACED
+
+    set spare_x [expr {$place_x + $sites * $site_width}]
+    for {set left [expr {$taken - $sites - $left_pad}]} {$left > 0} {} {
+        set master [expr {$left >= 2 ? $filler_2 : $filler_1}]
+        add_filler $master $spare_x $run_y $orient
+        set step [expr {[$master getWidth] / $site_width}]
+        incr left -$step
+        incr spare_x [expr {$step * $site_width}]
+    }
 }
 
 proc new_cell {master name} {
@@ -238,17 +315,26 @@ set spare_columns 8
 set spare_rows    2
 lassign $band_area band_lx band_ly band_ux band_uy
 
+# The SRAMs and their blockages take the band's north rows, so the grid
+# covers the rows below them, and a spare takes only a run near its point
+set open_uy $band_uy
+foreach blockage [$block getBlockages] {
+    set box_ly [expr {[[$blockage getBBox] yMin] / double($dbu)}]
+    if {$box_ly > $band_ly && $box_ly < $open_uy} { set open_uy $box_ly }
+}
+set spare_reach 100.0
+
 set spare_cells {}
 for {set row 0} {$row < $spare_rows} {incr row} {
     for {set column 0} {$column < $spare_columns} {incr column} {
         set group [expr {$row * $spare_columns + $column}]
         set x [expr {$band_lx + ($column + 0.5) * ($band_ux - $band_lx) / $spare_columns}]
-        set y [expr {$band_ly + ($row + 0.5) * ($band_uy - $band_ly) / $spare_rows}]
+        set y [expr {$band_ly + ($row + 0.5) * ($open_uy - $band_ly) / $spare_rows}]
 
         set tie_net [new_net spare${group}_low]
         set tie [new_cell sg13g2_tielo spare${group}_tie]
         connect $tie L_LO $tie_net
-        place_in_run $tie $x $y
+        place_in_run $tie $x $y $spare_reach
         lappend spare_cells $tie
 
         set index 0
@@ -259,7 +345,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getIoType] eq "INPUT"} { $iterm connect $tie_net }
             }
-            place_in_run $spare $x $y
+            place_in_run $spare $x $y $spare_reach
             lappend spare_cells $spare
             incr index
         }
@@ -268,7 +354,8 @@ for {set row 0} {$row < $spare_rows} {incr row} {
 foreach cell [concat $change_cells $spare_cells] {
     $cell setDoNotTouch 1
 }
-puts "spare cells: [llength $spare_cells] in [expr {$spare_rows * $spare_columns}] groups"
+puts "spare cells: [llength $spare_cells] in [expr {$spare_rows * $spare_columns}] groups, rows at\
+    [format %.1f [expr {$band_ly + 0.25 * ($open_uy - $band_ly)}]] and [format %.1f [expr {$band_ly + 0.75 * ($open_uy - $band_ly)}]] um"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -450,7 +537,8 @@ foreach name [dict keys $start_places] {
         incr moved
     }
 }
-puts "start cells moved: $moved, removed other than fillers: $removed, fillers removed: [llength $removed_fillers]"
+puts "start cells moved: $moved, removed other than fillers: $removed, fillers removed: [llength $removed_fillers],\
+    fillers added: $added_fillers"
 if {$moved || $removed} { error "eco1: start cells moved or removed" }
 
 set file [open $build/removed_fillers.txt w]
