@@ -153,6 +153,13 @@ Status packets (type 4) carry the replies to register reads, which reach the
 block in-band as control packets to destination 0xFD. The chip has no other
 access to the registers.
 
+From release 1.2 a counter that is cleared by a write in the cycle in which
+it counts reads 1 afterwards, so software that reads a counter and then
+clears it loses no event (interface document, Registers and Collisions).
+Release 1.1 and earlier lost that event. The change can only act on
+LOCK_LOSSES, REARMS and the CW_EVENTS counters, since the events of the
+others come from the same packet words as the write.
+
 The receiver may hold ``pkt_ready`` low. The packet buffer of 256 words then
 fills, and packets that find no room at their header are dropped whole and
 counted in ``DROPS``.
