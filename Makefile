@@ -40,7 +40,7 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
         top-check top-timing top-picture top-early \
         top-cts top-global-route top-fill top-detail-route top-eco top-density-fill top-gds top-views \
         top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff \
-        eco-src eco-views eco-routed-timing eco-routed-picture eco-routed eco-handoff eco-checks eco-signoff \
+        eco-src eco-views eco-routed-timing eco-routed-picture eco-plot eco-routed eco-handoff eco-checks eco-signoff \
         eco-base eco-synth
 
 all: lane top
@@ -545,7 +545,11 @@ eco-routed-picture: build/eco/final.def $(TOP_BLOCK_VIEWS)
 	    $(PICTURE) flow/picture.tcl > build/eco/routed_picture.log 2>&1
 	@echo "== ECO picture build/eco/routed.png"
 
-eco-routed: eco-views eco-routed-timing eco-routed-picture
+# The band with the change's cells in red and the spares in blue
+eco-plot: build/eco/final.def flow/eco1_plot.py
+	@python3 flow/eco1_plot.py --area 12.48 2380 3573.12 2823.66 --scale 0.3 build/eco/final.def build/eco/band.png
+
+eco-routed: eco-views eco-routed-timing eco-routed-picture eco-plot
 
 # Hand-off views and the project's checks of the ECO'd top, in folders of
 # their own

@@ -691,16 +691,24 @@ Total                                              33
 
 Every start cell stays where it is. A new cell replaces a whole run of fill
 and decap cells of exactly its width, the nearest to its register or grid
-point, with plain filler runs first. No filler is added and no decap cell is
-left beside a logic cell (Metal1 rule M1.b). Fill on every layer within
-5 um of a new cell is removed, since the router takes fill as an
-obstruction and the fill stage covered the fillers' Metal1. The changed nets
-are routed on the layers of the top's routing. Fill within 0.7 um of a
-rerouted wire is removed too (the fill rules keep 0.5 um from wires). The
-areas that lost fill are filled again with the rules of the top's fill stage
-and its keep-outs. TopMetal2 and its vias carry only the top's grid and are
-untouched. The lowest window density inside the outline (25.53% on Metal3 in
-release 1.1) must stay at 25% or above.
+point, with plain filler runs first. Where no such run lies within reach (a
+spare's 100 um), the nearest longer run gives up its first cells, and
+fillers take the sites between the new cell and the rest of the run. No
+decap cell is left beside a logic cell (Metal1 rule M1.b). Fill on every
+layer within 5 um of a new cell is removed, since the router takes fill as
+an obstruction and the fill stage covered the fillers' Metal1. The changed
+nets are routed on the layers of the top's routing. Fill within 0.7 um of a
+rerouted wire is removed too (the fill rules of Metal1 to Metal5 keep
+0.5 um from wires). The areas that lost fill are filled again with the rules
+of the top's fill stage and its keep-outs. TopMetal2 and its vias carry only
+the top's grid and are untouched. The lowest window density inside the
+outline (25.53% on Metal3 in release 1.1) must stay at 25% or above.
+
+TopMetal1's fill keeps 3.0 um from wires (TM1Fil.c), more than the 0.7 um
+cleared, and the release run of 9569fe9 found one TopMetal1 fill shape too
+near a wire that the router moved (record eco1). The clearance must follow
+each layer's rule, as the fill stage's does (3.5 um on TopMetal1). This is
+not changed in release 1.2.
 
 10.3 Spare Cells
 ----------------

@@ -236,7 +236,14 @@ on the clock ports of the lane with their rising edges aligned, and
 
 ``make handoff`` writes the views of each routed level into a folder of its
 own, ``build/handoff/fdec/`` and ``build/handoff/fdec_lane/``, with a list of
-the files in ``files.txt``. The views are not kept in the repository. The
+the files in ``files.txt``. The views of release 1.2 are those of the ECO'd
+top, which ``make eco-handoff`` writes in the same form to
+``build/handoff_eco1/``. Its abstract equals release 1.1's, so the chip's
+floorplan does not change. Its timing views and SPEF follow the ECO, which
+moved some clock and signal wires (record eco1): the latest register is
+3.906 ns from the ``clk_sym`` pin at the slow corner (3.888 ns in release
+1.1), top setup +1.542 ns and hold +0.092 ns, and the timing model passed
+its check against the flat top at both corners. The views are not kept in the repository. The
 Liberty models cover the corners slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C. The SRAM model of the PDK for the fast corner is
 characterized at -55 C. The fast views of both levels therefore combine it

@@ -80,3 +80,152 @@ database of trial 5 (32 of 12,337 compare points on random runs). Review R30 fou
 66 nets whose pins the ECO does not touch, 11 of them clock nets, which
 costs 18 ps of setup on an untouched clk_sym path and moves the latest
 register from 3.888 to 3.906 ns. That stays open in release 1.2.
+
+3. Release Build
+================
+
+``make signoff SIGNOFF_ARGS=--record THREADS=4`` ran on a clean clone of
+commit 9569fe9 with an empty build folder on 2026-12-22 from 18:12 UTC. It
+rebuilt the lane and the base top, passed ``make eco-base`` (both sums
+equal), wrote the patched sources and their cases, synthesized the patched
+RTL, ran the ECO stage with its views, and built the hand-off views of both
+tops. The ECO'd top's DEF and GDS are byte-identical to those of the
+project's own build of the same commit, on which the release run of
+section 4 was made. The abstract of the ECO'd top equals release 1.1's
+(``make eco-handoff``: "the ECO'd top's abstract equals the base's").
+
+The ECO stage's log gives the figures below.
+
+=======================================  ==========================================
+Item                                     Figure
+=======================================  ==========================================
+Cells of the change, spare cells         33, 144 in 16 groups (rows at 2,475.1 and
+                                         2,609.5 um)
+Start cells moved, removed               0, 0 (fill and decap cells aside)
+Fill and decap cells removed, added      471, 98 (fillers beside cells placed in
+                                         longer runs)
+Nets rerouted                            182 (the sign-off counts 183)
+Fill shapes removed around new cells,    3,220 and 315, each area filled again
+near rerouted wires
+Router violations, antenna violations    0, 0
+=======================================  ==========================================
+
+``make lane-signoff`` gave SIGNOFF PASS (29 passed). ``make eco-checks``
+ran the project's checks on the ECO'd top beside it. The ECO'd top's own
+sign-off in the chain (``make eco-signoff``) started only after the lane's
+at 19:10 and would have ended after this session. It was stopped at 19:41,
+and the same command (``signoff run signoff/fdec_eco1.toml -j 4
+--record``) had been started at 18:44 in the same clone, with the lane's
+report taken from the lane's release run on the same lane GDS
+(``-D lane_signoff``, section 4). That run stands for the chain's in this
+record, and ``make signoff`` therefore ended with "make eco-signoff
+FAILED" for the stopped step alone.
+
+Every project check passed on the ECO'd top in ``make eco-checks``: scan
+shift through every chain with routed delays, reset from unknown, the
+divider tables (65 cases at zero delay, slow and fast), flat timing (func
+setup +1.605 ns slow, hold +0.106 ns fast), crossings (all limits met at
+both corners), antennas across the lanes' edges (0 markers, probes as
+expected), equivalence of the routed top with the patched RTL
+(EQUIVALENT), the hand-off abstracts, the top's timing model against the
+flat top (within the limit at both corners), window density inside the
+outline (lowest 25.53%, Metal3, window at 1600, 400, as in release 1.1)
+and the bound of fill on slack (no negative slack with or without fill).
+
+The crossing report (``runs/crossings_9569fe9.txt``) differs from release
+1.1's (``runs/crossings_e91975b.txt``) below its header in 109 lines, as
+below. The clock cells, their places and sinks are unchanged (frozen
+clock_tree passes), but the router moved 11 clock nets' wires (design
+review R30). This is a finding and stays open.
+
+===========================================  ===========  ===========
+Figure, slow corner unless named             Release 1.1  Release 1.2
+===========================================  ===========  ===========
+Latest register, clk_sym pin to clock pin    3.888 ns     3.906 ns
+clk_pkt latest register                      3.818 ns     3.855 ns
+Worst crossing skew, slow                    0.443 ns     0.427 ns
+Worst crossing skew, fast                    0.173 ns     0.170 ns
+Pessimism removal credit on the clk_sym      0.091 ns     0.092 ns
+root
+===========================================  ===========  ===========
+
+.. image:: ../doc/img/fdec_eco1_band.png
+
+The map above (``make eco-plot``, written by ``flow/eco1_plot.py``) shows
+the band with the SRAMs in grey, the change's cells in red near the
+register unit and the 16 spare groups in blue.
+
+4. Release Runs
+===============
+
+``signoff run --release`` ran on the lane and on ``fdec_eco1`` in the
+project's own build of 9569fe9, whose ECO'd DEF and GDS are byte-identical
+to those of section 3 (``runs/lane_release_9569fe9.txt``,
+``runs/eco1_release_9569fe9.txt``). The lane gave SIGNOFF PASS (30 passed).
+``fdec_eco1`` gave SIGNOFF FAIL with 30 passed: lock, size, design, bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen,
+placement, macros, grid, routing, antenna, lvs, parasitics, slack, corners,
+electrical, power, ir, clocks, constrained, exceptions, sdc, levels and
+goals. Two failed::
+
+    FAIL  drc          3 of 10 items passed, 5644 s
+            fail rule/TM1Fil.c: 1 of '5.23. TM1Fil.c : Min. TopMetal1:filler space to TopMetal1 is 3.0 um' at (2394.91, 1599.33) in fdec
+            fail rule/AFil.g2: 13 of '5.6. AFil.g2: Min. Activ coverage ratio ...' at (2400.00, 800.00) in fdec, ... [open: tool: ...]
+            (M1Fil.h to M5Fil.h the same, 13 windows each)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for fdec_eco1: run once with --record, and commit it
+
+The TM1Fil.c marker is a real fault of the ECO stage. After routing it
+clears fill 0.7 um around rerouted wires, which meets the fill spacing of
+Metal1 to Metal5 but not TopMetal1's 3.0 um, and a TopMetal1 wire that the
+router moved in the channel between ``u_lane0`` and ``u_lane1`` came within
+3 um of fill. The fix is a clearance per layer, as the fill stage keeps
+(3.5 um on TopMetal1). It was found after the release build and needs a new
+ECO run and a sign-off of about three hours, so it stands in
+``signoff/pending`` as a real miss and is not made in release 1.2. The
+record item failed because the release run started before ``fdec_eco1``
+had rows in ``runs/signoff.csv``.
+
+5. Before and After
+===================
+
+The table compares the ECO'd top (release run of 9569fe9) with the top of
+release 1.1 (make signoff of e91975b, and ``signoff run --only slack`` of
+the rebuilt base for the corners).
+
+=========================================  ==============  ==============
+Figure                                     Release 1.1     Release 1.2
+=========================================  ==============  ==============
+Cells added, removed, resized, moved       n/a             177, 0, 0, 0
+Nets rerouted                              n/a             183
+Setup, func slow, typical, fast (ns)       1.560, 2.279,   1.542, 2.268,
+                                           2.644           2.636
+Hold, func slow, typical, fast (ns)        0.283, 0.155,   0.270, 0.149,
+                                           0.096           0.092
+Setup, shift slow, typical, fast (ns)      6.996, 7.192,   6.996, 7.192,
+                                           7.307           7.307
+Hold, shift slow, typical, fast (ns)       0.434, 0.248,   0.434, 0.248,
+                                           0.133           0.133
+Flat timing, func setup slow, hold fast    1.634, 0.106    1.605, 0.106
+Power, typical (mW), clock network         93.31, 3.90     93.31, 3.90
+Static IR drop                             0.09%           0.09%
+Wire length (um)                           1,628,250       1,633,505
+Cell area (um2)                            432,644         434,326
+Lowest window density inside the outline   25.53%          25.53%
+=========================================  ==============  ==============
+
+6. Not Run and Open
+===================
+
+- The kit's extra DRC rules were not run on the ECO'd top (left out of a
+  release above 10,000 cells, over two hours a deck). They passed on the
+  top of release 1.1.
+- The TM1Fil.c marker (section 4) and the router's moves of untouched nets
+  (R30) are open.
+- The directed test's positions rest on a probe of this case without lane
+  skew; REARMS is not tested against a clear, and the model's count of
+  REARMS after a loss of lock differs from the specification (verification
+  plan, Bench of Release 1.2).
+- ``make ci`` took 29.2 minutes on a clean clone of f5a54f4 in CI's
+  environment while three sign-off runs shared the machine. It was not
+  timed alone.
