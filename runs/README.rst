@@ -60,6 +60,13 @@ fifth_signoff, release    lane    e91975b     release (PASS)      +0.925     0.0
 fifth_signoff, release    top     e91975b     release (FAIL)      +1.560     0.000     +0.096    0    0            432,644
 fifth_signoff, repeat     lane    abbe5cb     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
 fifth_signoff, repeat     top     abbe5cb     sign-off (OPEN)     +1.560     0.000     +0.096    0    0            432,644
+eco1, trial 3             top     see record  ECO, routed         n/a        n/a                 0    0            see record
+eco1, trial 5             top     see record  sign-off, part      n/a        n/a                 0    0            see record
+eco1, trial 7             top     c245b98     sign-off, part      +1.542     0.000     +0.092    0    0            434,330
+eco1                      lane    9569fe9     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+eco1                      top     9569fe9     sign-off (FAIL)     +1.542     0.000     +0.092    0    0            434,326
+eco1, release             lane    9569fe9     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
+eco1, release             top     9569fe9     release (FAIL)      +1.542     0.000     +0.092    0    0            434,326
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -124,3 +131,10 @@ The records are:
   divider reset tables in ``divider_reset_e91975b.txt``), and its repeat
   on a clean clone of abbe5cb on another machine with the same figures
   (section 6).
+* ``eco1.rst``: ECO 1 on the routed top of release 1.1 (release 1.2), its
+  trials, ``make signoff`` of 9569fe9 from a clean checkout with the base
+  rebuilt byte for byte, the ECO'd top's sign-off and project checks, and
+  the release runs of the lane and the ECO'd top (excerpts in
+  ``eco1_signoff_9569fe9.txt``, ``lane_release_9569fe9.txt`` and
+  ``eco1_release_9569fe9.txt``, crossing report in
+  ``crossings_9569fe9.txt``).

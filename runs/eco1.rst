@@ -121,6 +121,15 @@ report taken from the lane's release run on the same lane GDS
 record, and ``make signoff`` therefore ended with "make eco-signoff
 FAILED" for the stopped step alone.
 
+That run (``runs/eco1_signoff_9569fe9.txt``, 18:44 to 20:18) gave SIGNOFF
+FAIL with 30 passed. Its drc failed on the TM1Fil.c marker of section 4,
+which the pending list of 9569fe9 did not hold, beside the six 'tool:'
+items, on the same 13 windows as in release 1.1. Frozen (8 of 8) and goals
+(7 of 7) passed, with 177 cells added, none moved, 183 nets rerouted,
+setup +1.542 ns and hold +0.092 ns. Its ``--record`` wrote the 15 figures of
+``fdec_eco1`` to ``runs/signoff.csv``, which is committed from it. With the
+TM1Fil.c row now in ``signoff/pending`` the same layout gives OPEN.
+
 Every project check passed on the ECO'd top in ``make eco-checks``: scan
 shift through every chain with routed delays, reset from unknown, the
 divider tables (65 cases at zero delay, slow and fast), flat timing (func

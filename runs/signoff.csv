@@ -14,6 +14,21 @@ fdec,setup_slack_ns,1.55961
 fdec,synth_cells,19192
 fdec,timed_endpoints,19011
 fdec,wire_length_um,1.62825e+06
+fdec_eco1,bench_latency_cycles,1087
+fdec_eco1,bench_payload_mbps,3999
+fdec_eco1,cell_area_um2,434326
+fdec_eco1,core_area_um2,1.00137e+07
+fdec_eco1,die_area_um2,1.01652e+07
+fdec_eco1,excepted_endpoints,16
+fdec_eco1,exceptions,9
+fdec_eco1,hold_slack_ns,0.09211
+fdec_eco1,max_delays_ns,7.5
+fdec_eco1,period_ns,7.5
+fdec_eco1,power_mw,93.3123
+fdec_eco1,setup_slack_ns,1.54207
+fdec_eco1,synth_cells,18608
+fdec_eco1,timed_endpoints,19011
+fdec_eco1,wire_length_um,1.63351e+06
 fdec_lane,bench_latency_cycles,1087
 fdec_lane,bench_payload_mbps,3999
 fdec_lane,cell_area_um2,313410
