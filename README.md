@@ -19,8 +19,9 @@ gates in front of the counters' bit 0 and 144 spare cells in the band,
 placed in filler runs with no start cell moved, and the changed nets
 rerouted (record `runs/eco1.rst`). `make signoff` builds the lane, the base
 top and the ECO'd top. The lane `fdec_lane` is signed off (SIGNOFF PASS).
-**The ECO'd top, signed off as `fdec_eco1`, is not signed off.** Its DRC
-fails on one real marker of TopMetal1 fill 3 um from a wire that the ECO
+**The ECO'd top, whose sign-off configuration is `fdec_eco1`, is not
+signed off.** Its DRC fails on one real marker of TopMetal1 fill within
+3.0 um of a wire that the ECO
 rerouted (TM1Fil.c), because the stage cleared fill by the lower layers'
 spacing only (Open). The other DRC items open are six density window rules,
 which the PDK's deck decides with the notch counted as empty, so that it
@@ -91,7 +92,8 @@ were not run again.
 - The testbench: 12 runs at each level, coverage and mutants in CI. Each
   surviving mutant has a verdict in the verification plan (Surviving
   Mutants). The bench is held to the locked copy by the sign-off's lock
-  check and did not change in release 1.1.
+  check and did not change in release 1.1 or 1.2. From release 1.2 the RTL
+  is locked too, and the release's changes are patches in `eco/`.
 - The flow of both levels from synthesis through scan, clock trees,
   routing, routed ECO, fill, GDS and hand-off views, rebuilt by `make
   signoff` from a clean checkout.
