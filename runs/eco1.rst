@@ -235,6 +235,7 @@ Lowest window density inside the outline   25.53%          25.53%
   skew; REARMS is not tested against a clear, and the model's count of
   REARMS after a loss of lock differs from the specification (verification
   plan, Bench of Release 1.2).
-- ``make ci`` took 29.2 minutes on a clean clone of f5a54f4 in CI's
-  environment while three sign-off runs shared the machine. It was not
-  timed alone.
+- ``make ci``, which now runs lock, design and bench of ``fdec_eco1`` too,
+  passed in CI's environment on a clean clone of b8b3f05 in 14.1 minutes
+  alone on the machine (29.2 minutes on f5a54f4 beside three sign-off
+  runs).

@@ -81,7 +81,7 @@ were not run again.
 | Routed top netlist against the RTL | equivalent | equivalent to the patched RTL | make eco-checks in make signoff, 9569fe9 |
 | Hand-off abstract: L outline, notch free | no shape in the notch | passes, and equals release 1.1's; four faulty copies fail | make eco-handoff and eco-checks in make signoff, 9569fe9 |
 | Top timing model against the flat top | within 2% of the period | within 0.15 ns at both corners | make eco-checks in make signoff, 9569fe9 |
-| `make ci` | under 20 minutes | 29.2 minutes in CI's environment beside three sign-off runs on the machine, not measured alone (12.3 minutes on abbe5cb, before the ECO bench) | clean clone of f5a54f4 |
+| `make ci` | under 20 minutes | 14.1 minutes in CI's environment, alone on the machine, with the bench of the patched design (29.2 minutes on f5a54f4 beside three sign-off runs) | clean clone of b8b3f05 |
 
 ## Closed
 
