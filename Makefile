@@ -31,7 +31,7 @@ GDS_MERGE  = $(or $(PYTHON_EXE),python3) flow/gds_merge.py --map $(PLATFORM)/sg1
 LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/fdec_lane_typ.lib \
               build/lane/fdec_lane_fast.lib
 
-.PHONY: FORCE all lane top ci ci-flow ci-function-top ci-function-lane ci-function-eco \
+.PHONY: FORCE all lane top ci ci-flow ci-function-top ci-function-lane \
         lane-synth lane-floorplan lane-scan lane-pdn lane-global-place lane-place \
         lane-check lane-timing lane-picture lane-equiv lane-early lane-abstract \
         lane-cts lane-global-route lane-fill lane-detail-route lane-eco lane-density-fill lane-gds lane-views \
@@ -39,9 +39,7 @@ LANE_VIEWS := build/lane/fdec_lane.lef build/lane/fdec_lane_slow.lib build/lane/
         top-synth top-floorplan top-scan top-pdn top-global-place top-place \
         top-check top-timing top-picture top-early \
         top-cts top-global-route top-fill top-detail-route top-eco top-density-fill top-gds top-views \
-        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff \
-        eco-src eco-views eco-routed-timing eco-routed-picture eco-plot eco-routed eco-handoff eco-checks eco-signoff \
-        eco-base eco-synth
+        top-routed top-routed-timing top-routed-picture top-signoff floorplan-report signoff handoff
 
 all: lane top
 
@@ -458,138 +456,6 @@ handoff: $(call handoff_views,fdec_lane) $(call handoff_views,fdec)
 	@$(MAKE) --no-print-directory check-lef-outline
 
 # ----------------------------------------------------------------------------
-# ECO 1: counters keep an event that meets their clear
-# ----------------------------------------------------------------------------
-
-# The RTL, model and bench of the base stay as they are. Their patched copy
-# lives in build/eco/src, with the cases that its generator writes.
-ECO_SRC     := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/fdec_eco1.json"))["files"]))')
-
-build/eco/src.stamp: $(TOP_RTL) $(LANE_RTL) tb/fdec_tb.sv model/fdec_model.py model/gen_cases.py $(wildcard tests/cases/*/*.hex) \
-        $(ECO_PATCHES) FORCE
-	$(stamp)
-$(ECO_RTL) $(ECO_SRC)/tb/fdec_tb.sv &: build/eco/src.stamp
-	@echo "== ECO sources"
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb model $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
-	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	@cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
-	@touch $(ECO_RTL) $(ECO_SRC)/tb/fdec_tb.sv
-
-eco-src: $(ECO_RTL) $(ECO_SRC)/tb/fdec_tb.sv
-eco-synth: build/eco/synth/synth.v
-
-# The patched RTL, synthesized as the top is, for equivalence and the RTL
-# check of the ECO's netlist
-build/eco/synth.stamp: $(ECO_RTL) $(TOP_SDC) tools/synth.tcl FORCE
-	$(stamp)
-build/eco/synth/synth.v: build/eco/synth.stamp
-	@echo "== ECO synthesis"
-	@mkdir -p $(@D)
-	@RTL_FILES="$(ECO_RTL)" $(SYNTH) fdec constraints/fdec_func.sdc build/eco/synth fdec_lane \
-	    > build/eco/synth/synth.log 2>&1 || (tail -30 build/eco/synth/synth.log; exit 1)
-
-# The clear and event nets of each counter in the routed top, found by
-# function
-build/eco/map.txt: build/top/final.v flow/eco1_map.py
-	@mkdir -p $(@D)
-	@python3 flow/eco1_map.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib build/top/final.v $@ \
-	    > build/eco/map.log || (cat build/eco/map.log; exit 1)
-
-# The ECO on the routed and filled top. Its database takes the name that
-# the view and constraint scripts read.
-build/eco/10_eco.stamp: build/top/11_density_fill.odb build/top/density_fill.json build/eco/map.txt $(TOP_BLOCK_VIEWS) \
-        $(ROUTING) $(ECO_HOOKS) flow/top.tcl flow/top_routing.tcl flow/eco1.tcl FORCE
-	$(stamp)
-build/eco/10_eco.odb build/eco/final.def build/eco/final.v &: build/eco/10_eco.stamp
-	@mkdir -p build/eco/reports
-	$(call layout,top,eco1,10_eco,START_DB=build/top/11_density_fill.odb MAP_FILE=build/eco/map.txt \
-	    FILL_RULES=build/top/density_fill.json,build/eco)
-
-ECO_ROUTED_VIEWS := build/eco/views/fdec.lef build/eco/views/fdec_slow.lib build/eco/views/fdec_latency_slow.txt \
-                    build/eco/views/fdec_typ.lib build/eco/views/fdec_fast.lib
-
-build/eco/views/fdec.gds: build/eco/final.def build/lane/views/fdec_lane.gds build/lane/views/fdec_lane.lef \
-        flow/gds_merge.py flow/active_fill.py
-	@echo "== ECO GDS"
-	@mkdir -p $(@D)
-	@$(GDS_MERGE) --def build/eco/final.def --top fdec --out $@ --keep-out $(SRAM) fdec_lane \
-	    --lef build/lane/views/fdec_lane.lef --gds build/lane/views/fdec_lane.gds \
-	    > build/eco/gds_merge.log 2>&1 || (tail -20 build/eco/gds_merge.log; exit 1)
-
-$(ECO_ROUTED_VIEWS) build/eco/views/fdec.v &: build/eco/10_eco.odb flow/platform.tcl flow/top.tcl flow/top_routing.tcl \
-        flow/views.tcl flow/abstract_layers.tcl flow/clock_report.tcl constraints/fdec_func.sdc
-	$(call layout,top,views,views_slow,CORNER=slow,build/eco)
-	$(call layout,top,views,views_typ,CORNER=typ,build/eco)
-	$(call layout,top,views,views_fast,CORNER=fast,build/eco)
-
-build/eco/views/fdec_slow.spef build/eco/views/fdec_fast.spef build/eco/views/fdec_latency_fast.txt: \
-        build/eco/views/fdec_slow.lib ;
-
-eco-views: build/eco/views/fdec.gds $(ECO_ROUTED_VIEWS) $(TOP_SDC)
-	@cp $(TOP_SDC) build/eco/views/
-	@ls build/eco/views
-
-eco-routed-timing: build/eco/10_eco.odb
-	$(call layout,top,report_routed,report_routed_func,MODE=func,build/eco)
-	$(call layout,top,report_routed,report_routed_shift,MODE=shift,build/eco)
-	@head -10 build/eco/reports/routed_func.rpt
-	@head -6 build/eco/reports/routed_shift.rpt
-
-eco-routed-picture: build/eco/final.def $(TOP_BLOCK_VIEWS)
-	@DEF=build/eco/final.def IMAGE=build/eco/routed.png RESOLUTION=2.5 BLOCK_VIEWS="$(TOP_BLOCK_VIEWS)" \
-	    $(PICTURE) flow/picture.tcl > build/eco/routed_picture.log 2>&1
-	@echo "== ECO picture build/eco/routed.png"
-
-# The band with the change's cells in red and the spares in blue
-eco-plot: build/eco/final.def flow/eco1_plot.py
-	@python3 flow/eco1_plot.py --area 12.48 2380 3573.12 2823.66 --scale 0.3 build/eco/final.def build/eco/band.png
-
-eco-routed: eco-views eco-routed-timing eco-routed-picture eco-plot
-
-# Hand-off views and the project's checks of the ECO'd top, in folders of
-# their own
-ECO_HANDOFF := build/handoff_eco1
-ECO_CHECKS  := build/checks_eco1
-
-$(ECO_HANDOFF)/fdec/%: build/eco/views/%
-	@mkdir -p $(@D)
-	@cp $< $@
-$(ECO_HANDOFF)/fdec/fdec.lef: build/eco/views/fdec.lef build/eco/final.def flow/abstract_outline.py
-	@mkdir -p $(@D)
-	@python3 flow/abstract_outline.py --def build/eco/final.def $< $@
-$(ECO_HANDOFF)/fdec/fdec_%.sdc: constraints/fdec_%.sdc build/eco/10_eco.odb build/eco/views/fdec.v $(LANE_ROUTED_VIEWS) \
-        $(ROUTING) flow/top.tcl flow/handoff_sdc.tcl flow/handoff_readback.tcl
-	$(call handoff_sdc,top,fdec,$*,$@,build/lane/views/fdec_lane_slow.lib,build/eco)
-$(ECO_HANDOFF)/fdec_lane/%: build/handoff/fdec_lane/%
-	@mkdir -p $(@D)
-	@cp $< $@
-
-eco-handoff: $(subst $(HANDOFF),$(ECO_HANDOFF),$(call handoff_views,fdec_lane) $(call handoff_views,fdec))
-	@python3 flow/handoff_list.py $(ECO_HANDOFF)/fdec_lane fdec_lane
-	@python3 flow/handoff_list.py $(ECO_HANDOFF)/fdec fdec
-	@cmp build/handoff/fdec/fdec.lef $(ECO_HANDOFF)/fdec/fdec.lef \
-	    && echo "== the ECO'd top's abstract equals the base's"
-
-# The rebuilt base must be the routed top of release 1.1 byte for byte
-eco-base: build/top/final.def build/top/views/fdec.gds
-	@grep -v "^#" eco/release_1_1.sha256 | sha256sum --check --strict \
-	    && echo "== the rebuilt top's DEF and GDS equal release 1.1's"
-
-eco-checks:
-	@$(MAKE) --no-print-directory checks TOP_DIR=build/eco HANDOFF=$(ECO_HANDOFF) CHECKS=$(ECO_CHECKS) \
-	    TOP_RTL="$(ECO_RTL)" FILL_TOP_DEF=build/eco/final.def
-
-eco-signoff: build/eco/final.def build/eco/views/fdec.gds build/eco/synth/synth.v $(LANE_ROUTED_VIEWS)
-	@echo "== ECO sign-off"
-	@$(SIGNOFF) signoff/fdec_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/eco/signoff > build/eco/signoff.log 2>&1; \
-	    status=$$?; tail -4 build/eco/signoff.log; exit $$status
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -605,24 +471,18 @@ ci-flow:
 	$(MAKE) top-early
 
 # The test command: the model's own check and the cases generated from it,
-# then the bench, its coverage and its mutants at both levels, and the bench
-# of ECO 1's patched design, beside the flow above, which share no file
+# then the bench, its coverage and its mutants at both levels, beside the
+# flow above, which share no file
 ci: tools-check
 	python3 model/check_model.py
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
-	$(MAKE) -j4 ci-function-top ci-function-lane ci-function-eco ci-flow
+	$(MAKE) -j3 ci-function-top ci-function-lane ci-flow
 
 ci-function-top:
 	@mkdir -p build/ci
 	@$(SIGNOFF) signoff/fdec.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/fdec \
 	    > build/ci/fdec.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec.log; exit $$status
-
-# The patched design of ECO 1: lock, design and bench
-ci-function-eco: eco-src
-	@mkdir -p build/ci
-	@$(SIGNOFF) signoff/fdec_eco1.toml --only lock,design,bench -j 4 --out build/ci/fdec_eco1 \
-	    > build/ci/fdec_eco1.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|open) ' build/ci/fdec_eco1.log; exit $$status
 
 ci-function-lane:
 	@mkdir -p build/ci
@@ -648,17 +508,15 @@ floorplan-report: lane-check top-check
 	    || { echo "floorplan report incomplete"; cat build/floorplan.txt; exit 1; }
 	@cat build/floorplan.txt
 
-# Every level from its sources to GDS and views, ECO 1 on the routed top,
-# the sign-off command on the lane and the ECO'd top, the hand-off views,
-# then the project's own checks on the ECO'd top. The base top's sign-off
-# stays recorded from release 1.1 (make top-signoff runs it), since the ECO's
-# run judges the same layout with the change, and the frozen check compares
-# the two. The layouts and the hand-off views are built first, one target
+# Every level from its sources to GDS and views, the hand-off views, then
+# the sign-off command on the lane and the top beside the project's own
+# checks. The layouts and the hand-off views are built first, one target
 # after the other, since each make refreshes the content stamps of the flow.
-# Then the sign-off of both (the ECO's after the lane's) runs beside the
-# checks, which build nothing, stamp nothing and write only their own folder.
-# Each part runs even if an earlier one failed, and the target fails if any
-# did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Then the sign-off of both (the top's after the lane's, whose report it
+# reads) runs beside the checks, which build nothing, stamp nothing and write
+# only their own folder. Each part runs even if an earlier one failed, and
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# from the run.
 define signoff_chain
 ( status=0; for target in $(2); do \
       echo "== make $$target"; \
@@ -668,17 +526,16 @@ endef
 
 signoff:
 	@status=0; \
-	for target in lane-routed top-routed eco-base eco-src eco-synth eco-routed floorplan-report handoff \
-	                  eco-handoff; do \
+	for target in lane-routed top-routed floorplan-report handoff; do \
 	    echo "== make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "make $$target FAILED"; status=1; }; \
 	done; \
-	echo "== make lane-signoff eco-signoff, beside make eco-checks (build/signoff_levels.log, build/signoff_checks.log)"; \
-	$(call signoff_chain,levels,lane-signoff eco-signoff) & levels=$$!; \
-	$(call signoff_chain,checks,eco-checks) || status=1; \
+	echo "== make lane-signoff top-signoff, beside make checks (build/signoff_levels.log, build/signoff_checks.log)"; \
+	$(call signoff_chain,levels,lane-signoff top-signoff) & levels=$$!; \
+	$(call signoff_chain,checks,checks) || status=1; \
 	wait $$levels || status=1; \
 	cat build/signoff_levels.log build/signoff_checks.log; \
 	echo "== summary"; \
 	grep -h "FAILED$$" build/signoff_levels.log build/signoff_checks.log; \
-	grep -h "^SIGNOFF" build/lane/signoff.log build/eco/signoff.log || status=1; \
+	grep -h "^SIGNOFF" build/lane/signoff.log build/top/signoff.log || status=1; \
 	exit $$status

@@ -855,6 +855,9 @@ class Decoder:
             elif address == REG_SCRATCH:
                 self.scratch = value
             elif address in self.counters:
+                # An event that the model counts after this access, such as
+                # one of the next block, is kept. That is also the outcome of
+                # a clear and an event in the same clk_pkt cycle.
                 self.counters[address] = 0
             return
 
