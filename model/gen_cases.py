@@ -673,13 +673,26 @@ def build_skew():
     case.flags = FLAG_BY_SEQUENCE
     stream = case.stream
     stream.fill_to_frame(1)
-    case.traffic(11 * STREAM_WORDS, largest=80)
-    frames = stream.frames(14)
-    case.run(frames, skew=(3, 16, 0, 9), missing={(4, 1)}, early={(7, 3): 200})
+    case.traffic(case.at(10, 101), largest=80)
+
+    # Blocks 10 and 13 end with a data packet and a read, and the next block
+    # lacks lane 3's start. Lane 0 starts 16 cycles after lane 2, so those
+    # windows close just after the blocks before them are read.
+    whole = case.packet(20, TYPE_VIDEO)
+    case.traffic(case.at(13, 119), largest=80)
+    case.read(model.REG_ID)
+    case.traffic(case.at(16, 40), largest=80)
+    case.read(model.REG_REARMS)
+    stream.fill(case.at(17, 1))
+    frames = stream.frames(18)
+    case.run(frames, skew=(16, 3, 0, 9), missing={(4, 0), (11, 3), (14, 3)}, early={(7, 3): 200})
 
     decoder = case.decoder
-    check(decoder.counters[model.REG_REARMS] == 2, "skew: two merge drops expected")
+    check(decoder.counters[model.REG_REARMS] == 4, "skew: four merge drops expected")
     check(any(word.error for word in decoder.data), "skew: no packet cut off")
+    ending = [word for word in decoder.data if word.source and word.source[0] == 10][-20:]
+    check(output_words(ending) == sent_words(stream, lambda packet: packet is whole), "skew: block 10 not whole")
+    expect_replies(case, [(model.REG_ID, case.decoder.read(model.REG_ID)), (model.REG_REARMS, 4)])
     return case
 
 

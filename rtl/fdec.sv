@@ -82,9 +82,11 @@ module fdec
   logic                  gear_valid;
   logic                  gear_first;
   logic [127:0]          gear_data;
+  logic                  gear_drop;
   logic                  desc_valid;
   logic                  desc_first;
   logic [127:0]          desc_data;
+  logic                  desc_drop;
   logic                  frm_valid;
   logic                  frm_first;
   logic [127:0]          frm_data;
@@ -279,25 +281,29 @@ module fdec
     .blk_data   (blk_data),
     .gear_valid (gear_valid),
     .gear_first (gear_first),
-    .gear_data  (gear_data)
+    .gear_data  (gear_data),
+    .gear_drop  (gear_drop)
   );
 
+  // A drop moves down the line side one stage a cycle behind the words read
+  // before it, so it discards and cuts nothing of a block already read.
   fdec_descramble u_descramble (
     .clk        (clk_pkt),
     .rst_n      (top_pkt_rst_n),
-    .drop       (merge_drop),
+    .drop       (gear_drop),
     .gear_valid (gear_valid),
     .gear_first (gear_first),
     .gear_data  (gear_data),
     .desc_valid (desc_valid),
     .desc_first (desc_first),
-    .desc_data  (desc_data)
+    .desc_data  (desc_data),
+    .desc_drop  (desc_drop)
   );
 
   fdec_framer u_framer (
     .clk           (clk_pkt),
     .rst_n         (top_pkt_rst_n),
-    .drop          (merge_drop),
+    .drop          (desc_drop),
     .desc_valid    (desc_valid),
     .desc_first    (desc_first),
     .desc_data     (desc_data),

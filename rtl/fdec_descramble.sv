@@ -6,7 +6,7 @@ module fdec_descramble (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Merge drop
+  // Merge drop behind the gear's words
   input  logic         drop,
 
   // Scrambled frame words
@@ -17,7 +17,8 @@ module fdec_descramble (
   // Descrambled frame words
   output logic         desc_valid,
   output logic         desc_first,
-  output logic [127:0] desc_data
+  output logic [127:0] desc_data,
+  output logic         desc_drop
 );
 
   logic [57:0]  history;
@@ -41,10 +42,12 @@ module fdec_descramble (
       desc_valid <= 1'b0;
       desc_first <= 1'b0;
       desc_data  <= '0;
+      desc_drop  <= 1'b0;
     end else begin
-      desc_valid <= gear_valid & ~drop;
-      desc_first <= gear_valid & ~drop & gear_first;
+      desc_valid <= gear_valid;
+      desc_first <= gear_valid & gear_first;
       desc_data  <= stream[185:58] ^ stream[146:19] ^ stream[127:0];
+      desc_drop  <= drop;
     end
   end
 

@@ -8,7 +8,7 @@ module fdec_framer
   input  logic         clk,
   input  logic         rst_n,
 
-  // Merge drop
+  // Merge drop behind the descrambler's words
   input  logic         drop,
 
   // Descrambled frame words
@@ -35,7 +35,7 @@ module fdec_framer
   logic       loss;
 
   // Sync check at word 0
-  assign check   = desc_valid & desc_first & ~drop;
+  assign check   = desc_valid & desc_first;
   assign sync_ok = (desc_data[63:0] == SYNC_PATTERN);
   assign gain    = ~frm_locked & check & sync_ok & good_seen;
   assign loss    = frm_locked & check & ~sync_ok & (bad_run == 2'd2);
@@ -74,8 +74,8 @@ module fdec_framer
       frm_cut       <= 1'b0;
       evt_lock_loss <= 1'b0;
     end else begin
-      frm_valid     <= desc_valid & ~drop;
-      frm_first     <= desc_valid & ~drop & desc_first;
+      frm_valid     <= desc_valid;
+      frm_first     <= desc_valid & desc_first;
       frm_cut       <= (frm_locked & drop) | loss;
       evt_lock_loss <= loss;
       frm_data      <= desc_data;

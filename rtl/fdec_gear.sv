@@ -17,7 +17,8 @@ module fdec_gear (
   // Scrambled frame words
   output logic             gear_valid,
   output logic             gear_first,
-  output logic [127:0]     gear_data
+  output logic [127:0]     gear_data,
+  output logic             gear_drop
 );
 
   logic [2:0]        group_count;
@@ -110,16 +111,18 @@ module fdec_gear (
     end
   end
 
-  // Word output
+  // Word output, with the drop behind the last word before it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gear_valid <= 1'b0;
       gear_first <= 1'b0;
       gear_data  <= '0;
+      gear_drop  <= 1'b0;
     end else begin
       gear_valid <= emit & ~drop;
       gear_first <= emit & ~drop & (blk_start | first_pending);
       gear_data  <= joined;
+      gear_drop  <= drop;
     end
   end
 
