@@ -124,6 +124,11 @@ check-scan-top:
 	@$(if $(BOTH_ROUTED),SDF=$(CHECKS)/sdf/top_shift_slow.sdf) $(CHECK_SIM) scan_top_tb $(CHECKS)/scan_top/sim.log "SCAN DONE" \
 	    checks/scan_shift_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(CELL_MODELS) +lengths=$(CHECKS)/scan_top/lengths.hex
 	@grep -E "^chain|^lane reset" $(CHECKS)/scan_top/sim.log
+	@echo "== scan shift, top, with rst_sym_n, rst_dec_n and rst_pkt_n held low"
+	@$(if $(BOTH_ROUTED),SDF=$(CHECKS)/sdf/top_shift_slow.sdf) $(CHECK_SIM) scan_top_tb $(CHECKS)/scan_top/sim_resets_low.log \
+	    "SCAN DONE" checks/scan_shift_tb.sv $(TOP_NETLIST) $(LANE_NETLIST) $(CELL_MODELS) \
+	    +lengths=$(CHECKS)/scan_top/lengths.hex +resets_low
+	@grep -E "^chain|^lane reset" $(CHECKS)/scan_top/sim_resets_low.log
 	@echo "chain 16 passes $$(grep -c "passes the retiming" $(CHECKS)/scan_top/chains.txt) reset retiming registers"
 
 # ----------------------------------------------------------------------------

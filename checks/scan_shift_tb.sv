@@ -156,6 +156,7 @@ module scan_top_tb;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
   logic        clk_sym;
+  logic        reset_ports_n;
   int          reset_pulses;
 
   scan_shifter #(.CHAINS(20)) u_shifter (
@@ -170,11 +171,18 @@ module scan_top_tb;
     forever #3.75 clk_sym = ~clk_sym;
   end
 
+  // With +resets_low the reset ports are held asserted through the shift,
+  // as a chip's reset controller may hold them in test. scan_mode must then
+  // keep every register of the chains free of its clear.
+  initial begin
+    reset_ports_n = !$test$plusargs("resets_low");
+  end
+
   fdec dut (
     .clk_sym         (clk_sym),
-    .rst_sym_n       (1'b1),
-    .rst_dec_n       (1'b1),
-    .rst_pkt_n       (1'b1),
+    .rst_sym_n       (reset_ports_n),
+    .rst_dec_n       (reset_ports_n),
+    .rst_pkt_n       (reset_ports_n),
     .rx0_sample_a    (10'd0),
     .rx0_sample_b    (10'd0),
     .rx0_block_start (1'b0),

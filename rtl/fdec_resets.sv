@@ -33,6 +33,7 @@ module fdec_resets (
   output logic top_pkt_rst_n
 );
 
+  logic sym_port_n;
   logic sym_sync_n;
   logic sym_held_n;
   logic dec_sync_n;
@@ -50,10 +51,13 @@ module fdec_resets (
   logic top_phase_retime;
   logic top_pkt_retime;
 
-  // clk_sym reset
+  // clk_sym reset, held inactive in test like every other reset net, since
+  // the synchronizer's registers are on a scan chain
+  assign sym_port_n = rst_sym_n | scan_mode;
+
   fdec_sync u_sym_sync (
     .clk   (clk_sym),
-    .rst_n (rst_sym_n),
+    .rst_n (sym_port_n),
     .d     (1'b1),
     .q     (sym_sync_n)
   );
