@@ -160,16 +160,16 @@ def build_workload():
     stream = case.stream
     stream.fill_to_frame(1)
 
-    # Full load, no pad
+    # Full load, no pad, mostly video in packets of the largest size
     last = 15
     while stream.position < last * STREAM_WORDS:
         gap = last * STREAM_WORDS - stream.position
         choice = case.rng.random()
-        if choice < 0.6:
+        if choice < 0.75:
             count, ptype = 128, TYPE_VIDEO
-        elif choice < 0.85:
-            count, ptype = case.rng.choice((96, 65, 5)), TYPE_ETHERNET
-        elif choice < 0.97:
+        elif choice < 0.9:
+            count, ptype = case.rng.choice((96, 65)), TYPE_ETHERNET
+        elif choice < 0.98:
             count, ptype = case.rng.choice((13, 17)), TYPE_AUDIO
         else:
             count, ptype = 3, TYPE_CONTROL

@@ -1268,10 +1268,11 @@ module fdec_tb;
       return;
     end
     window_end = window_start + window_frames * BLOCK_CYCLES;
+    // Payload bytes alone: none in a header word, and neither the CRC nor the pad
     bytes = 0;
     for (int i = 0; i < expected_count; i++)
-      if (accept_edge[i] >= window_start && accept_edge[i] < window_end)
-        bytes += 16 - (expected_words[i][136] ? int'(expected_words[i][131:128]) : 0);
+      if (accept_edge[i] >= window_start && accept_edge[i] < window_end && !expected_words[i][135])
+        bytes += expected_words[i][136] ? 12 - int'(expected_words[i][131:128]) : 16;
     payload_mbps = real'(bytes) * 8.0 * CLK_SYM_MHZ / real'(window_frames * BLOCK_CYCLES);
     $display("bench: %0d payload bytes over %0d frames", bytes, window_frames);
     $display("FIGURE payload_mbps %0d", int'($floor(payload_mbps)));
