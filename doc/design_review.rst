@@ -16,7 +16,9 @@ and ``u_lane1``, before it was built. R23 to R29 came from the review of
 the plan for shorter top trees, with the lane pins on trunks of their own
 and the band on six taps, against a routed trial of it. R30 to R34 came
 from the review of ECO 1 (release 1.2), its change and its plan, against
-the routed trials of it, before the release build. Each was shown with a failing case and
+the routed trials of it, before the release build. From release 1.3 the
+top is laid out from the RTL again, with no ECO, so R30 to R34 concern the
+layout of release 1.2 only. Each was shown with a failing case and
 is fixed in the specification or in the floorplan and clocking document, or
 the row gives the reason for no fix, and each is covered by the named run of
 the top-level testbench or by the named check.
@@ -228,7 +230,7 @@ R30  The ECO stage rewires 66 nets whose pins it does    medium    None in relea
 R31  The upper row of spare groups (y 2,720 um) lay      low       The grid covers the band's rows below the SRAM      Spare placement of the ECO
      inside the SRAM placement blockages (y 2,676.69 to            blockages, and a spare takes only a run within 100  stage.
      2,823.66 um) in six of the eight columns, and each            um of its group point, else the stage fails
-     spare took the nearest run of its width at any                (Floorplan and Clocking, Spare Cells).
+     spare took the nearest run of its width at any                (record eco1).
      distance. Spares stood up to 500 um from their
      group point, three tie nets spanned 760 to 800 um,
      and 173 band cells were more than 325 um from the

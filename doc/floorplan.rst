@@ -644,107 +644,6 @@ on the first stage of a synchronizer.
 
 Each region forces its reset inactive with ``scan_mode`` after its retiming
 register, so that no scan register drives a live reset during the shift.
-
-10. ECO 1
-=========
-
-Release 1.2 changes the counter clear of the register unit (interface
-document, Collisions). It is made on the routed and filled top of release
-1.1, which make rebuilds unchanged from the release's RTL and scripts. The
-lane does not change.
-
-10.1 Change
------------
-
-No tool computes the functional patch, so the gates are mapped by hand, one
-set for each counter. Bit 0 of counter k loads ``clear & event | D_old``,
-where ``D_old`` is the net that drove its D pin. With the clear asserted the
-old logic gives 0 on every bit, so bit 0 loads the event and the other bits
-load 0, which is the new outcome. Every other outcome is unchanged. The
-clear and event terms carry no names after synthesis. ``flow/eco1_map.py``
-finds the nets that carry them by simulating the routed netlist bit-parallel
-on random register states, with the access and address registers held near
-the counter addresses and the counters often at 0 or 0xFFFF. A net is taken
-when it equals the term on every pattern, nearest to bit 0 first. The
-sign-off's equivalence check then proves the netlist against the
-resynthesized RTL.
-
-Each tap must stay within the fanout limit of 8, so a net already at 8
-loads is passed over for another copy of its term, which may be inverted.
-Where both terms are found as they are, one ``sg13g2_a21o_1`` makes the
-gate. Otherwise an ``sg13g2_nor2b_1`` (one term inverted) or an
-``sg13g2_nor2_1`` (both) forms the AND of the terms, and an ``sg13g2_or2_1``
-adds it to ``D_old``. REG_ERRORS counts an invalid register packet or a
-dropped read, and no net of the netlist carries that sum, only its
-complement. The cells of the change are shown below.
-
-=======================================  ========  =====
-Counters                                 Cells     Count
-=======================================  ========  =====
-13, both terms as found                  1 each    13
-10, a term inverted (9 clears, 1 event)  2 each    20
-Total                                              33
-=======================================  ========  =====
-
-10.2 Placement, Routing and Fill
---------------------------------
-
-Every start cell stays where it is. A new cell replaces a whole run of fill
-and decap cells of exactly its width, the nearest to its register or grid
-point, with plain filler runs first. Where no such run lies within reach (a
-spare's 100 um), the nearest longer run gives up its first cells, and
-fillers take the sites between the new cell and the rest of the run. No
-decap cell is left beside a logic cell (Metal1 rule M1.b). Fill on every
-layer within 5 um of a new cell is removed, since the router takes fill as
-an obstruction and the fill stage covered the fillers' Metal1. The changed
-nets are routed on the layers of the top's routing. Fill within 0.7 um of a
-rerouted wire is removed too (the fill rules of Metal1 to Metal5 keep
-0.5 um from wires). The areas that lost fill are filled again with the rules
-of the top's fill stage and its keep-outs. TopMetal2 and its vias carry only
-the top's grid and are untouched. The lowest window density inside the
-outline (25.53% on Metal3 in release 1.1) must stay at 25% or above.
-
-TopMetal1's fill keeps 3.0 um from wires (TM1Fil.c), more than the 0.7 um
-cleared, and the release run of 9569fe9 found one TopMetal1 fill shape too
-near a wire that the router moved (record eco1). The clearance must follow
-each layer's rule, as the fill stage's does (3.5 um on TopMetal1). This is
-not changed in release 1.2.
-
-10.3 Spare Cells
-----------------
-
-The band's logic is mostly AND-OR selection (``a22oi``, 15% of its cells),
-inverters and buffers (32%), registers (15%), XNOR gates of the CRCs (10%),
-and NAND, NOR and OAI gates (12%). Its data flows along the band from the
-merge to the packet buffer SRAMs and the output on the north edge, and the
-register unit sits in its western third. The spare groups are therefore
-spread evenly over the band's rows below the SRAMs and their blockages, on a
-grid of eight columns by two rows, and each spare takes a run within 100 um
-of its group's point, else the stage fails. Every logic cell of the band is
-then within about 220 um across and 200 um upright of a group, at most about
-0.15 ns of wire for a fix made in metal alone. Each group holds the kinds
-below, with all inputs on the group's tie cell, outputs open and
-dont_touch set.
-
-=================  =====  ==================================================
-Kind               Count  For
-=================  =====  ==================================================
-sg13g2_a22oi_1     2      Selection and AND-OR terms
-sg13g2_xnor2_1     1      Compare and CRC terms
-sg13g2_nand2_1     1      Gating and decode
-sg13g2_nor2_1      1      Gating and decode
-sg13g2_o21ai_1     1      OR-AND terms
-sg13g2_inv_2       1      Polarity
-sg13g2_buf_2       1      Drive and delay
-sg13g2_tielo       1      Ties the group's inputs
-=================  =====  ==================================================
-
-Sixteen groups hold 144 cells. The ECO therefore adds 177 cells: 33 for
-the change and 144 spares. The lanes get no spares in this release.
-
-The band has no spare registers. A trial with one ``sg13g2_dfrbpq_1`` in
-each group, clock, data and reset tied low, passed equivalence, placement
-and structure, but the sign-off's frozen check reported each as a flop added
-to the clock tree. It would pass only with the spare registers listed as
-exceptions to the frozen clock tree, and the exceptions of this ECO are kept
-to what the change must remove or move.
+``rst_sym_n`` is forced inactive in the same way before the clear of its
+synchronizer, whose two registers are on chain 16, so the chains shift
+whatever the reset ports hold.

@@ -79,7 +79,12 @@ cleared by a write of any value. An event in the cycle of the write is kept,
 so the counter then reads 1, also when it held 0xFFFF. The events of
 PACKETS, CRC_ERRORS, DROPS, REG_ERRORS and ALIGN_ERRORS come from the same
 packet words as the write itself and never fall in its cycle, while those of
-LOCK_LOSSES, REARMS and CW_EVENTS can. The register map is shown below.
+LOCK_LOSSES, REARMS and CW_EVENTS can. Bits that the map does not name read
+0. An invert bit in CONTROL must stay 0 for a lane that arrives upright, since
+setting it stops reception until a reset of the clk_pkt domain, and it cannot
+mend an inverted lane, whose packets never arrive (integration notes,
+Equalizer Interface). STATUS[1] is set when the merge accepts a block and cleared when it drops
+one. The register map is shown below.
 
 =========  ===============  ====  ===========  ==============================================
 Address    Name             Type  Reset        Function
@@ -109,12 +114,17 @@ below.
 Case                                                   Outcome
 =====================================================  ============================================================
 Counter cleared by a write in the cycle it counts      The counter reads 1 afterwards: the event counts after the
-                                                       clear. Release 1.1 and earlier: the clear wins and the
-                                                       event is lost
+                                                       clear
 Two register packets in one frame                      Applied in line order, each after its own CRC
 Read of a counter in the cycle it counts               The value before the increment is returned
 Write to CONTROL while a block is decoded              Lanes see the new value from the next clk_sym or clk_dec edge
 Reply ready at a boundary with a data packet waiting   The status packet is sent first
+Two replies queued                                     The second is ready 29 clk_pkt cycles after the first
+                                                       leaves, and data packets that reach the output before
+                                                       then leave first. The queue stays full until the first
+                                                       reply leaves
 Third read with two replies queued                     Read dropped, REG_ERRORS counts it
 Register packet cut off by a drop or a loss of lock    Not applied
+Drop of the block after a block read whole             The block read whole leaves whole, its last packet and a
+                                                       register packet in its last words included
 =====================================================  ============================================================

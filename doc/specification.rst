@@ -326,14 +326,26 @@ taken in the cycle of a drop. A clk_dec reset that falls in the gap between
 two blocks causes no drop, and the parser's offset check then catches any
 effect on the packet stream.
 
+A drop concerns only the block in the window or being read. It passes to the
+gear, the descrambler and the framer one stage a clk_pkt cycle behind the
+words read before it, so a block that the merge has read whole leaves the
+line side whole, all 121 words of it, whatever caused the drop.
+
+A lane whose start comes more than 16 clk_sym cycles after the first may
+still fall within the window, depending on the phase of clk_pkt, up to about
+23 clk_sym cycles. A start after the window has closed opens a window of its
+own, which expires and is dropped and counted as well, so such a skew gives
+two drops for one block.
+
 4.2 Gear
 --------
 
 The gear removes the parity bits of each group as in section 2.4 and appends
 the remaining 96, 120 or 128 bits above those it already holds. It emits a
 128-bit word whenever it holds 128 bits or more, and marks the first word of
-each block as word 0 of a frame. A block gives exactly 121 words. A drop in
-the merge clears the gear.
+each block as word 0 of a frame. A block gives exactly 121 words. A drop
+clears the bits that the gear holds of a block not read whole, and leaves
+every word already emitted.
 
 4.3 Descrambler
 ---------------
@@ -347,10 +359,12 @@ its history cleared at word 0 of every frame.
 The framer compares bits [63:0] of word 0 with the sync pattern. It is locked
 after two frames in a row with a correct pattern, and loses lock after three
 frames in a row with a wrong one. The decision is taken on word 0 and comes
-with that word. A drop in the merge while locked keeps the lock and the count
-of bad frames, and cuts the open packet. A drop while unlocked clears the
-progress towards lock. A loss of lock is counted and also cuts the open
-packet. Packets are parsed only while locked.
+with that word. A drop reaches the framer after the last word that the merge
+read before it. A drop while locked keeps the lock and the count of bad
+frames, and cuts the packet that is still open after that word, so a packet
+that ends in the last word of the block before the drop leaves whole. A drop
+while unlocked clears the progress towards lock. A loss of lock is counted
+and also cuts the open packet. Packets are parsed only while locked.
 
 4.5 Packet Parsing
 ------------------
@@ -364,7 +378,8 @@ end of the frame. When they differ, an open packet is closed with ``pkt_eop``
 and ``pkt_error``, the mismatch is counted as an alignment error, and parsing
 resumes at the offset. An offset of 0 or above 120 then makes the parser wait
 for the next frame. One wrong length therefore loses at most the rest of one
-frame.
+frame. After a cut the parser waits for the next frame's offset and takes it
+as it is.
 
 At a header the parser takes W from the length and treats the packet in one
 of these ways:
@@ -395,7 +410,7 @@ register packet, or a packet dropped for want of space.
 A counter increments by one in each clk_pkt cycle in which its event is
 asserted, up to 0xFFFF. A register write to a counter loads it with its event
 of the same cycle, so it reads 1 afterwards when an event met the write and
-0 otherwise. Release 1.1 and earlier loaded 0 and lost that event. The
+0 otherwise. The
 events of a register packet and of the packets around it are registered from
 one word a cycle, so only LOCK_LOSSES, REARMS and the CW_EVENTS counters can
 count in the cycle of a write to them. A reset of the clk_pkt domain clears
@@ -455,11 +470,19 @@ counted. The queue is judged full at the start of a cycle, so a read is
 dropped even when a reply leaves in that cycle. The reply is a status packet
 of two words: a header of type 4, destination 0x00, length 8 and the count of
 status packets sent as its sequence, then a word with op 0x02, the address,
-the tag and the data read in the layout above, and the CRC. The CRC of a
-reply is computed a byte a cycle, so a reply is ready 29 clk_pkt cycles after
-its read is applied, and reads less than about 30 clk_pkt cycles apart can
-fill the queue. The sequence count advances when the second word of a
-status packet loads into the output register.
+the tag and the data read in the layout above, and the CRC. The CRC is
+computed a byte a cycle over the reply at the head of the queue only, and
+restarts when a reply leaves, because the header carries the sequence count
+of that moment. A reply is therefore ready 29 clk_pkt cycles after it reaches
+the head of the queue, when its read is applied to an empty queue or when the
+reply ahead of it leaves. A second reply waits for the first to leave at a
+data packet boundary and then for its own 29 cycles, and data packets that
+reach the output in that time leave before it. With two replies queued the
+queue stays full until the first leaves, so a third read that is applied
+while the first reply still waits, behind a long data packet for example,
+finds it full. The sequence count
+advances when the second word of a status packet loads into the output
+register.
 
 5. Clocks and Resets
 ====================
@@ -486,7 +509,8 @@ clk_dec domain alone leaves it running in phase.
 Each domain has its own reset port, and each is synchronized at the top and
 sent to each region through one retiming register, then forced inactive by
 ``scan_mode``. The clk_sym reset asserts the clk_dec and clk_pkt resets as
-well.
+well. ``scan_mode`` also forces ``rst_sym_n`` inactive ahead of its
+synchronizer, so no reset port has an effect in test.
 
 ``rst_sym_n`` is asserted asynchronously and released in step with clk_sym.
 The counter's stop request passes a two-stage synchronizer. While it is
