@@ -322,8 +322,10 @@ The GDS of each level carries its outline on prBoundary (189/0), so that the
 density rules measure the top over its L of 7.33 mm2 and not over its
 bounding box, which includes the notch. The global densities are listed
 below against the PDK's limits, from the sign-off DRC of each level in
-``make signoff`` of release 1.1 (commit e91975b, record fifth_signoff), in
-which every global rule passed at both levels.
+``make signoff`` of release 1.1 (commit e91975b, record fifth_signoff). In
+the sign-off of release 1.3 (commit f02c213, record release13) every global
+rule passed again at both levels. That run reports no figure for a rule that
+passes, so the top's densities of release 1.3 are not listed.
 
 ==========  =========  =========  ============
 Layer       fdec_lane  fdec       Limits
@@ -348,10 +350,10 @@ takes no cover outside its boundary, so it marks all 13 windows that the
 notch cuts. Its report of the same windows gives the cover over each
 window's part inside the outline. ``check-window-density`` judges every
 window over that part, and with the fill along the notch edges every window
-passes. The lowest cover of a notch window is 25.53% (Metal3, window at
-1600, 400). The deck's own report in ``make signoff`` of release 1.1 gives
-the same figures for the 78 windows it marks (13 windows on six rules),
-from 25.53% to 52.88%, each with a gap of 0.000. In the chip
+passes. The lowest cover of a notch window is 28.59% (Metal3, window at
+1600, 400). The deck's own report in the sign-off of release 1.3 gives the
+same figures for the 78 windows it marks (13 windows on six rules), from
+28.59% to 52.89%, each with a gap of 0.000. In the chip
 the equalizer and its fill in the notch complete those windows.
 
 The lane meets the TopMetal1 and TopMetal2 minimums (rules TM1.c and TM2.c)
@@ -548,32 +550,35 @@ to the latest of them, each early group taking a chain of buffers of
 the top more than 0.08 ns early take one small buffer.
 
 The measured values at the slow corner are compared with the budget below.
-They come from the crossing report of ``make check-crossings`` in ``make
-signoff`` of release 1.1 (commit e91975b), on the routed lane and top with
-extracted parasitics.
+They come from the crossing report of ``make check-crossings`` on the
+layout of release 1.3 (commit f02c213, ``runs/crossings_f02c213.txt``), on
+the routed lane and top with extracted parasitics.
 
 =================================================================  ============  ===================
 Item                                                               Budget        Measured
 =================================================================  ============  ===================
-clk_sym pin to the divider registers, shared by all                0.96 ns       0.959 ns
-clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    3.85 ns       3.888 ns
-Skew of each clock across the regions (limit 0.6 ns)               0.50 ns       up to 0.413 ns
-Worst crossing, setup or hold skew (limit 0.6 ns)                  0.50 ns       0.443 ns
+clk_sym pin to the divider registers, shared by all                0.96 ns       0.992 ns
+clk_sym pin to any register or SRAM clock pin, late (limit 5.1)    3.85 ns       3.919 ns
+Skew of each clock across the regions (limit 0.6 ns)               0.50 ns       up to 0.502 ns
+Worst crossing, setup or hold skew (limit 0.6 ns)                  0.50 ns       0.483 ns
 =================================================================  ============  ===================
 
-The shared part is credited back as 0.091 ns of pessimism removal. The
-insertion is 0.04 ns over its budget and 0.16 ns over the earlier aim of
-3.73 ns. The latest registers are those of ``clk_dec`` in the lanes, whose
-pins took one balance buffer each on routed wires. The worst skew is
-0.413 ns for ``clk_sym`` across the regions, and 0.443 ns on the worst
-crossing, from ``clk_dec`` in ``u_lane0`` to ``clk_pkt`` at the top. At the
-fast corner the worst skew is 0.159 ns (``clk_dec`` across the regions) and
-the worst crossing 0.173 ns, with 1.580 ns of insertion. Against the layout
-of 0de1211 the insertion fell by 1.016 ns and the worst skew by 0.149 ns
-(record clock_growth).
+The shared part is credited back as 0.094 ns of pessimism removal. The path
+to the divider registers is 0.03 ns and the insertion 0.07 ns over budget,
+and the insertion is 0.19 ns over the earlier aim of 3.73 ns. The latest registers
+are those of ``clk_dec`` in ``u_lane2``, whose pin took one balance buffer on
+routed wires. The worst skew is 0.502 ns for ``clk_dec`` across the regions,
+from ``u_lane3`` (earliest) to ``u_lane2`` (latest), 2 ps over its budget.
+The balance adds buffers of 0.14 ns, so the clk_dec pin of ``u_lane3``,
+51 ps early on routed wires, took none, while the other lane pins, 71 to
+136 ps early, took one each and came out 50 to 112 ps late. The worst
+crossing has 0.483 ns of skew, from ``clk_dec`` in ``u_lane2`` to
+``clk_pkt`` at the top. At the fast corner the worst skew is 0.201 ns
+(``clk_dec`` across the regions) and the worst crossing 0.197 ns, with
+1.591 ns of insertion.
 
 The forwarded clock takes five inverter pairs, and its hold in shift is
-0.232 ns at the fast corner in the ECO's own session. The output bus keeps
+0.214 ns at the fast corner in the ECO's own session. The output bus keeps
 its hold in func through the delay gates of hold repair, which counts
 0.25 ns of hold uncertainty on ``clk_pkt_out``, 0.2 ns above the
 constraints', for the pairs that follow it.

@@ -63,9 +63,9 @@ The constraints reserve 3% of each period as setup uncertainty (0.225 ns on
 ``clk_sym``), which must cover the jitter of ``clk_sym`` as it arrives at the
 pin. ``clk_sym`` must keep running while any reset is asserted and released,
 because the divider and the reset synchronizers work on it. The sample inputs
-are timed against ``clk_sym`` at the pin of the block. The chip clock tree
-must therefore deliver ``clk_sym`` to the equalizer and to the block with the
-skew that the input delay of the samples allows.
+are timed against ``clk_sym`` as it arrives at the block's registers, not at
+its pin (section 4), so the chip clock tree must deliver ``clk_sym`` to the
+equalizer about as late as the block's own tree delivers it to its registers.
 
 3. Resets
 =========
@@ -102,8 +102,9 @@ rst_pkt_n   2 clk_pkt periods (8 clk_sym cycles)  The synchronizer must capture 
 
 A reset of the ``clk_pkt`` domain, alone or through ``rst_sym_n``, returns
 all registers to their reset values. ``CONTROL`` then has Chase decoding on and
-no lane inverted, and the counters are 0. A chip that uses other settings
-must write ``CONTROL`` again after such a reset.
+no lane inverted, and the counters are 0. A chip that runs with Chase
+decoding off must write ``CONTROL`` again after such a reset. The invert
+bits cannot serve a lane that needs them (section 4).
 
 After any reset, packets resume once the merge has accepted a block and the
 framer has locked, which takes two frames. With the wait for the next block
@@ -122,15 +123,38 @@ without a gap. The line format and the sample coding are given in the
 specification (Line Format).
 
 The block starts of the four lanes may arrive up to 16 ``clk_sym`` cycles
-apart. A larger skew, or a block start missing on one lane, makes the merge
-drop the block, and ``REARMS`` counts each such drop. A lane whose samples
-arrive with inverted polarity is corrected by its invert bit in ``CONTROL``.
+apart. A block start missing on one lane makes the merge drop the block, and
+``REARMS`` counts each drop. A drop leaves the block before it whole, even
+when that block's last words are still in the pipeline. A larger skew may
+still be accepted, up to about 23 cycles depending on the phase of
+``clk_pkt``. A start that comes after the window of its block has closed
+opens a window of its own, which is dropped and counted as well, so such a
+block counts two drops (specification, Merge).
 
-The samples are timed with the input delay given in the interface document
-(Top Level Ports), against the ``clk_sym`` edge at the pin, and with a
-minimum input delay of 0 ns for hold. While ``rst_sym_n`` is asserted the
-samples are ignored. While ``rst_dec_n`` alone is asserted they are still
-written into the deinterleavers.
+Each lane must arrive with its own polarity. An inverted lane complements
+every bit it carries. On lanes 0 to 2 the sync word then fails and the framer
+never locks, and on lane 3 every packet fails its CRC, so no register packet
+is applied. Since the registers are reached only in-band (section 5), the
+invert bits in ``CONTROL`` cannot then be set. Setting the invert bit of an
+upright lane stops reception in the same way, until a reset of the ``clk_pkt``
+domain clears it.
+
+The samples are timed with a maximum input delay of 3.4 ns and a minimum of
+0 ns, both counted from the arrival of ``clk_sym`` at the block's registers,
+the reference register of section 9.2. That arrival comes 3.280 to 3.627 ns
+after the edge at the ``clk_sym`` pin at the slow corner and 1.354 to
+1.497 ns at the fast corner (early and late, with the 5% derate). Measured
+from the edge at the pin, a sample may therefore change no earlier than
+3.280 ns (slow) and 1.354 ns (fast) after the edge, and must be stable
+7.027 ns (slow) and 4.897 ns (fast) after the edge that launched it. The
+chip's clock tree must deliver ``clk_sym`` to the equalizer late enough that
+its earliest output change falls after the first of these times, and early
+enough that its latest falls before the second, at each corner. A tree that
+delivers the same edge to the equalizer and to the block's pin, and an
+equalizer that switches less than 1.354 ns after it, fails hold on every
+sample input. While ``rst_sym_n`` is asserted the samples are ignored. While
+``rst_dec_n`` alone is asserted they are still written into the
+deinterleavers.
 
 5. Packet Output
 ================
@@ -140,12 +164,12 @@ Packets leave on ``pkt_data`` with ``pkt_valid`` and are held until
 ``clk_pkt_out``, with the delays given in the interface document (Top Level
 Ports) and a minimum output delay of 0 ns. The receiver must capture on the
 rising edge of ``clk_pkt_out`` and not on a clock of its own. The forwarded
-edge leaves the block shortly after the band's registers are clocked, 4.1
-to 4.5 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.7
+edge leaves the block shortly after the band's registers are clocked, 4.0
+to 4.4 ns after the ``clk_sym`` edge at the pin at the slow corner and 1.6
 to 1.8 ns at the fast corner, and before the outputs switch, which gives
-the receiver its hold margin (0.34 ns at the slow corner and 0.12 ns at the
-fast corner). These figures are those of the routed block of release 1.1
-(commit e91975b), timed as in section 9.2.
+the receiver its hold margin (0.46 ns at the slow corner and 0.14 ns at the
+fast corner). These figures are those of the routed block of release 1.3
+(commit f02c213), timed as in section 9.2.
 
 Data packets leave as they were on the line, with ``pkt_type`` on
 each word and ``pkt_empty`` and ``pkt_error`` on the ``pkt_eop`` word.
@@ -153,11 +177,10 @@ Status packets (type 4) carry the replies to register reads, which reach the
 block in-band as control packets to destination 0xFD. The chip has no other
 access to the registers.
 
-From release 1.2 a counter that is cleared by a write in the cycle in which
-it counts reads 1 afterwards, so software that reads a counter and then
-clears it loses no event (interface document, Registers and Collisions).
-Release 1.1 and earlier lost that event. The change can only act on
-LOCK_LOSSES, REARMS and the CW_EVENTS counters, since the events of the
+A counter that is cleared by a write in the cycle in which it counts reads 1
+afterwards, so software that reads a counter and then clears it loses no
+event (interface document, Registers and Collisions). This can happen only
+to LOCK_LOSSES, REARMS and the CW_EVENTS counters, since the events of the
 others come from the same packet words as the write.
 
 The receiver may hold ``pkt_ready`` low. The packet buffer of 256 words then
@@ -195,14 +218,14 @@ the chip grid up to those straps comes on top of it.
 
 The power and drop below come from the sign-off's workload, the sustained
 workload run of the testbench on the final netlist with extracted
-parasitics at the typical corner, in ``make signoff`` of release 1.1
-(commit e91975b). The top's
+parasitics at the typical corner, in the sign-off of release 1.3 (commit
+f02c213). The top's
 figure includes the four lanes, which it takes from the lane's own sign-off.
 
 =====================================  ==========  ==================
 Item                                   Power (mW)  Static drop
 =====================================  ==========  ==================
-fdec_lane, each                        19.2        0.11% (1.4 mV)
+fdec_lane, each                        19.3        0.11% (1.4 mV)
 fdec, own cells                        12.1
 fdec, own four SRAMs                   4.2
 fdec, whole block with four lanes      93.3        0.09% (1.1 mV)
@@ -236,14 +259,12 @@ on the clock ports of the lane with their rising edges aligned, and
 
 ``make handoff`` writes the views of each routed level into a folder of its
 own, ``build/handoff/fdec/`` and ``build/handoff/fdec_lane/``, with a list of
-the files in ``files.txt``. The views of release 1.2 are those of the ECO'd
-top, which ``make eco-handoff`` writes in the same form to
-``build/handoff_eco1/``. Its abstract equals release 1.1's, so the chip's
-floorplan does not change. Its timing views and SPEF follow the ECO, which
-moved some clock and signal wires (record eco1): the latest register is
-3.906 ns from the ``clk_sym`` pin at the slow corner (3.888 ns in release
-1.1), top setup +1.542 ns and hold +0.092 ns, and the timing model passed
-its check against the flat top at both corners. The views are not kept in the repository. The
+the files in ``files.txt``. The top's outline, pins and the lanes' places are
+those of the floorplan and clocking document, so the chip's floorplan does
+not depend on the layout inside. On the layout of release 1.3 (commit
+f02c213) the latest register is 3.919 ns from the ``clk_sym`` pin at the
+slow corner, and the timing model passed its check against the flat top at
+both corners. The views are not kept in the repository. The
 Liberty models cover the corners slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C. The SRAM model of the PDK for the fast corner is
 characterized at -55 C. The fast views of both levels therefore combine it
@@ -279,7 +300,7 @@ The GDS of both levels carries its fill: decap cells in the runs of fillers,
 Activ fill, and metal fill from Metal1 to TopMetal2, as the floorplan and
 clocking document describes (Fill). The outline of the block is drawn on
 prBoundary (189/0). Over that outline the global density of ``fdec`` meets
-every density rule of the PDK in the sign-off of release 1.1. The lane
+every density rule of the PDK in the sign-off of release 1.3. The lane
 ``fdec_lane`` meets them on its own as well, with TopMetal1 fill west of its
 column and TopMetal2 fill between the places of the top's straps. The lane's
 GDS therefore holds TopMetal2 fill that its abstract does not show, and a
@@ -302,7 +323,7 @@ them tied to ground, and times both in each mode and corner. A grounded
 shape loads a wire more than a floating one, so the changes below overstate
 the effect. The top is timed with the lanes through their timing views,
 which do not include the lanes' fill. The figures are those of the layout
-of release 1.1 (commit e91975b), from ``make checks`` in ``make signoff``.
+of release 1.3 (commit f02c213), from ``make checks``.
 
 =========  =====  ======  ===============  ===============  ===============  ===============
 Level      Mode   Corner  Setup, no fill   Setup, fill      Hold, no fill    Hold, fill
@@ -311,16 +332,16 @@ fdec_lane  func   slow    1.030 ns         0.994 ns         0.323 ns         0.3
 fdec_lane  func   fast    2.437 ns         2.426 ns         0.107 ns         0.111 ns
 fdec_lane  shift  slow    25.160 ns        25.063 ns        0.323 ns         0.330 ns
 fdec_lane  shift  fast    27.329 ns        27.300 ns        0.103 ns         0.111 ns
-fdec       func   slow    1.634 ns         1.584 ns         0.346 ns         0.355 ns
-fdec       func   fast    2.736 ns         2.719 ns         0.118 ns         0.124 ns
-fdec       shift  slow    6.995 ns         6.969 ns         0.410 ns         0.398 ns
-fdec       shift  fast    7.306 ns         7.298 ns         0.142 ns         0.143 ns
+fdec       func   slow    2.308 ns         2.284 ns         0.400 ns         0.415 ns
+fdec       func   fast    3.009 ns         3.000 ns         0.134 ns         0.139 ns
+fdec       shift  slow    6.928 ns         6.907 ns         0.400 ns         0.415 ns
+fdec       shift  fast    7.285 ns         7.279 ns         0.134 ns         0.139 ns
 =========  =====  ======  ===============  ===============  ===============  ===============
 
-Grounded fill costs at most 50 ps of setup at the top (func, slow) and
-97 ps in the lane (shift, slow), and at most 12 ps of hold (top, shift,
-slow). The worst hold path of the top's func mode ends at the packet
-outputs against ``clk_pkt_out`` at both corners, with and without fill.
+Grounded fill costs at most 24 ps of setup at the top (func, slow) and
+97 ps in the lane (shift, slow), and no hold slack falls with it. The worst
+hold paths of the top end at the data inputs of the packet buffer's SRAMs
+and, with fill at the fast corner, at a counter's scan input.
 
 9.1 Abstract
 ------------
@@ -352,7 +373,7 @@ the register whose arrival is nearest the mean of its clock at both corners,
 and not from the ideal clock edge at the pin. The arrivals are those of the
 routed top after the clock edge at its clock pin, early and late with the
 5% derate. They were computed on the hand-off views of the layout of
-release 1.1 (commit e91975b) by ``flow/reference_arrivals.tcl``, which OpenSTA runs from the project
+release 1.3 (commit f02c213) by ``flow/reference_arrivals.tcl``, which OpenSTA runs from the project
 root once for each mode and corner (``MODE=func CORNER=slow sta -no_init
 -exit flow/reference_arrivals.tcl``). The edge is taken at the pin without
 the driving cells of the stand-alone constraints, as in the latency files.
@@ -363,13 +384,13 @@ fast corner.
 ===============================  ===========  =============================================  ==============  ==============
 Ports                            Clock        Counted from                                   Slow (ns)       Fast (ns)
 ===============================  ===========  =============================================  ==============  ==============
-Samples, scan ports on clk_sym   clk_sym      ``u_resets.lane1_sym_retime$_DFF_PP0_/CLK``    3.351 to 3.719  1.378 to 1.527
-Scan ports on clk_dec            clk_dec      ``u_clocks.pkt_phase$_DFF_PP1_/CLK``           3.338 to 3.719  1.363 to 1.514
-Scan ports on clk_pkt            clk_pkt      ``u_buffer.marks[152][0]$_DFFE_PP0P_/CLK``     3.300 to 3.676  1.345 to 1.494
-Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin                 4.087 to 4.546  1.660 to 1.843
+Samples, scan ports on clk_sym   clk_sym      ``u_clocks.settle_delay[0]$_DFF_P_/CLK``       3.280 to 3.627  1.354 to 1.497
+Scan ports on clk_dec            clk_dec      ``u_clocks.pkt_phase$_DFF_PP1_/CLK``           3.339 to 3.694  1.377 to 1.524
+Scan ports on clk_pkt            clk_pkt      ``u_buffer.marks[163][1]$_DFFE_PP0P_/CLK``     3.307 to 3.658  1.337 to 1.479
+Packet outputs and pkt_ready     clk_pkt_out  Edge of clk_pkt_out at its pin                 4.019 to 4.445  1.633 to 1.806
 Resets                           clk_sym      Ideal edge at the pin, bounded by
                                               set_max_delay -ignore_clock_latency
-All ports in shift               scan_clk     ``u_merge.blk_data[108]$_DFF_PP0_/CLK``        3.462 to 3.841  1.422 to 1.575
+All ports in shift               scan_clk     ``u_buffer.marks[163][1]$_DFFE_PP0P_/CLK``     3.351 to 3.706  1.368 to 1.512
 ===============================  ===========  =============================================  ==============  ==============
 
 A tool that does not take ``-reference_pin`` must add the arrival itself. An
@@ -412,9 +433,8 @@ Inputs on clk_dec, clk_pkt    Setup uncertainty of the clock of the far register
 
 With these, every port agrees with the flat top within 0.15 ns, 2% of the
 ``clk_sym`` period, at both corners. The worst differences at the slow
-corner are shown below, from ``make checks`` in ``make signoff`` of
-release 1.1 (commit e91975b), and at the fast corner none exceeds
-0.066 ns. The flat figures
+corner are shown below, from ``make checks`` on the layout of release 1.3
+(commit f02c213), and at the fast corner none exceeds 0.068 ns. The flat figures
 leave out the credit for clock paths that the port's two registers share in
 the block, which a model cannot hold either.
 
@@ -422,26 +442,24 @@ the block, which a model cannot hold either.
 Ports           Count  Flat setup  Model       Worst setup      Flat hold   Model       Worst hold
                        (ns)        setup (ns)  difference (ns)  (ns)        hold (ns)   difference (ns)
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
-Samples         84     2.160       2.169       +0.010           0.416       0.405       -0.011
-Resets          3      6.996       6.980       -0.016
-pkt_ready       1      7.909       7.919       +0.010           1.401       1.391       -0.010
-Packet outputs  139    15.686      15.667      -0.020           0.031       0.041       +0.010
-scan_in         20     2.117       2.123       -0.139           0.647       0.636       +0.125
-scan_out        20     2.137       2.123       +0.098           0.863       0.749       -0.121
+Samples         84     2.222       2.232       +0.010           0.514       0.503       -0.011
+Resets          3      6.903       6.887       -0.016
+pkt_ready       1      8.395       8.405       +0.010           1.200       1.189       -0.010
+Packet outputs  139    15.595      15.574      -0.021           0.108       0.118       +0.010
+scan_in         20     3.057       3.059       -0.142           0.660       0.740       +0.127
+scan_out        20     2.774       2.759       +0.102           0.805       0.690       -0.121
 ==============  =====  ==========  ==========  ===============  ==========  ==========  ===============
 
 The hold of the packet outputs shows the cost of that credit. Through the
-model it is 0.041 ns at the slow corner and -0.010 ns at the fast corner,
-while the flat top with the credit has 0.341 ns and 0.118 ns (section 5).
+model it is 0.118 ns at the slow corner and 0.013 ns at the fast corner,
+while the flat top with the credit has 0.463 ns and 0.142 ns (section 5).
 The forwarded clock and the band's registers share most of their clock path
 from the pin, and a timer that times the model cannot see that path. The
-credit is 0.310 ns at the slow corner and 0.132 ns at the fast corner, the
-flat hold with the credit less that without it. It is smaller than in
-release 1.0 (0.449 and 0.176 ns) because the shared path is about 1 ns
-shorter. The chip's timing of the packet outputs must give this credit, for
-example as a smaller hold requirement on their output constraints, or it
-reports a hold miss of up to 10 ps at the fast corner that the block does
-not have. The shift mode has no timing model and
+credit is 0.355 ns at the slow corner and 0.133 ns at the fast corner, the
+flat hold with the credit less that without it. The chip's timing of the
+packet outputs may give this credit, for example as a smaller hold
+requirement on their output constraints. Without it the model leaves 13 ps
+of hold at the fast corner. The shift mode has no timing model and
 was not compared, and the typical model was not compared with a flat top.
 
 10. Not Run
