@@ -67,6 +67,9 @@ eco1                      lane    9569fe9     sign-off (PASS)     +0.925     0.0
 eco1                      top     9569fe9     sign-off (FAIL)     +1.542     0.000     +0.092    0    0            434,326
 eco1, release             lane    9569fe9     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
 eco1, release             top     9569fe9     release (FAIL)      +1.542     0.000     +0.092    0    0            434,326
+release13                 lane    f02c213     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+release13                 top     f02c213     sign-off (OPEN)     +2.263     0.000     +0.104    0    0            426,471
+release13, extra rules    top     f02c213     DRC, extra rules    n/a        n/a                      0            n/a
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -138,3 +141,13 @@ The records are:
   ``eco1_signoff_9569fe9.txt``, ``lane_release_9569fe9.txt`` and
   ``eco1_release_9569fe9.txt``, crossing report in
   ``crossings_9569fe9.txt``).
+* ``release13.rst``: release 1.3, the top laid out again from its RTL with
+  the counter clear, the drop that follows the words and the reset held
+  inactive in test, each with the test that failed before it; both levels
+  rebuilt byte for byte on a clean clone, their sign-off and the project's
+  checks on the project's build, the kit's extra rules on the top, and the
+  release runs (excerpts in ``lane_signoff_f02c213.txt``,
+  ``top_signoff_f02c213.txt``, crossing report in
+  ``crossings_f02c213.txt``, divider reset tables in
+  ``divider_reset_f02c213.txt``). The ``fdec_eco1`` rows of
+  ``signoff.csv`` are those of release 1.2.

@@ -1,19 +1,19 @@
 name,figure,value
 fdec,bench_latency_cycles,1087
-fdec,bench_payload_mbps,3999
-fdec,cell_area_um2,432644
+fdec,bench_payload_mbps,3958
+fdec,cell_area_um2,426471
 fdec,core_area_um2,1.00137e+07
 fdec,die_area_um2,1.01652e+07
-fdec,excepted_endpoints,16
+fdec,excepted_endpoints,14
 fdec,exceptions,9
-fdec,hold_slack_ns,0.095934
+fdec,hold_slack_ns,0.10396
 fdec,max_delays_ns,7.5
 fdec,period_ns,7.5
-fdec,power_mw,93.3096
-fdec,setup_slack_ns,1.55961
-fdec,synth_cells,19192
-fdec,timed_endpoints,19011
-fdec,wire_length_um,1.62825e+06
+fdec,power_mw,93.3187
+fdec,setup_slack_ns,2.26337
+fdec,synth_cells,18581
+fdec,timed_endpoints,19020
+fdec,wire_length_um,1.60679e+06
 fdec_eco1,bench_latency_cycles,1087
 fdec_eco1,bench_payload_mbps,3999
 fdec_eco1,cell_area_um2,434326
@@ -30,7 +30,7 @@ fdec_eco1,synth_cells,18608
 fdec_eco1,timed_endpoints,19011
 fdec_eco1,wire_length_um,1.63351e+06
 fdec_lane,bench_latency_cycles,1087
-fdec_lane,bench_payload_mbps,3999
+fdec_lane,bench_payload_mbps,3958
 fdec_lane,cell_area_um2,313410
 fdec_lane,core_area_um2,1.35126e+06
 fdec_lane,die_area_um2,1.37129e+06
@@ -38,7 +38,7 @@ fdec_lane,excepted_endpoints,0
 fdec_lane,exceptions,2
 fdec_lane,hold_slack_ns,0.10322
 fdec_lane,period_ns,7.5
-fdec_lane,power_mw,19.2463
+fdec_lane,power_mw,19.2622
 fdec_lane,setup_slack_ns,0.924542
 fdec_lane,synth_cells,19524
 fdec_lane,timed_endpoints,11898
