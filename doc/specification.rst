@@ -410,11 +410,10 @@ register packet, or a packet dropped for want of space.
 A counter increments by one in each clk_pkt cycle in which its event is
 asserted, up to 0xFFFF. A register write to a counter loads it with its event
 of the same cycle, so it reads 1 afterwards when an event met the write and
-0 otherwise. The
-events of a register packet and of the packets around it are registered from
-one word a cycle, so only LOCK_LOSSES, REARMS and the CW_EVENTS counters can
-count in the cycle of a write to them. A reset of the clk_pkt domain clears
-every counter at once, also in the cycle of a write.
+0 otherwise. The events of a register packet and of the packets around it
+are registered from one word a cycle, so only LOCK_LOSSES, REARMS and the
+CW_EVENTS counters can count in the cycle of a write to them. A reset of the
+clk_pkt domain clears every counter at once, also in the cycle of a write.
 
 4.6 Buffer
 ----------
@@ -480,9 +479,8 @@ data packet boundary and then for its own 29 cycles, and data packets that
 reach the output in that time leave before it. With two replies queued the
 queue stays full until the first leaves, so a third read that is applied
 while the first reply still waits, behind a long data packet for example,
-finds it full. The sequence count
-advances when the second word of a status packet loads into the output
-register.
+finds it full. The sequence count advances when the second word of a status
+packet loads into the output register.
 
 5. Clocks and Resets
 ====================
