@@ -70,6 +70,8 @@ eco1, release             top     9569fe9     release (FAIL)      +1.542     0.0
 release13                 lane    f02c213     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
 release13                 top     f02c213     sign-off (OPEN)     +2.263     0.000     +0.104    0    0            426,471
 release13, extra rules    top     f02c213     DRC, extra rules    n/a        n/a                      0            n/a
+release13, release        lane    f02c213     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
+release13, release        top     f02c213     release (FAIL)      +2.263     0.000     +0.104    0    0            426,471
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -147,7 +149,8 @@ The records are:
   rebuilt byte for byte on a clean clone, their sign-off and the project's
   checks on the project's build, the kit's extra rules on the top, and the
   release runs (excerpts in ``lane_signoff_f02c213.txt``,
-  ``top_signoff_f02c213.txt``, crossing report in
+  ``top_signoff_f02c213.txt``, ``lane_release_f02c213.txt`` and
+  ``top_release_f02c213.txt``, crossing report in
   ``crossings_f02c213.txt``, divider reset tables in
   ``divider_reset_f02c213.txt``). The ``fdec_eco1`` rows of
   ``signoff.csv`` are those of release 1.2.

@@ -104,22 +104,31 @@ checked out at an earlier state and generated again while its mutant and
 gate-level runs went on), so its run with ``--record`` on the settled tree
 stands for the lane.
 
-=====================================  =============  ==================================================
-Run                                    Time (UTC)     Result
-=====================================  =============  ==================================================
-``make lane-signoff THREADS=6``        06:01-06:15    SIGNOFF PASS fdec_lane, 30 passed (see above)
-``signoff run signoff/fdec_lane.toml   06:58-07:14    **SIGNOFF PASS fdec_lane**, 29 passed, record
--j 6 --record --out                                   written (excerpt in ``lane_signoff_f02c213.txt``)
-build/lane/signoff_record``
-``make top-signoff THREADS=8           06:17-07:08    **SIGNOFF OPEN fdec**, 29 passed, drc open only on
-SIGNOFF_ARGS=--record``                               the six 'tool:' rows of the density windows that
-                                                      the notch cuts, record written (excerpt in
-                                                      ``top_signoff_f02c213.txt``)
-``signoff run                          06:59-07:24    PASS drc, 3 of 3 items, 1,465 s: no marker in any
-runs/config/fdec_extra_rules.toml                     of the kit's 862 rules (density left to the
---only drc -j 4 -D                                    sign-off above)
-lane_signoff=build/lane/signoff``
-=====================================  =============  ==================================================
+The runs are listed below. The commands were ``make lane-signoff
+THREADS=6``, ``signoff run signoff/fdec_lane.toml -j 6 --record --out
+build/lane/signoff_record``, ``make top-signoff THREADS=8
+SIGNOFF_ARGS=--record``, ``signoff run runs/config/fdec_extra_rules.toml
+--only drc -j 4 -D lane_signoff=build/lane/signoff --out build/top/extra``
+and ``signoff run signoff/NAME.toml -j 4 --release`` with an ``--out`` of
+its own for each level.
+
+==================  ===========  ==========================================================
+Run                 Time (UTC)   Result
+==================  ===========  ==========================================================
+Lane, first         06:01-06:15  SIGNOFF PASS fdec_lane, 30 passed (see above)
+Lane, record        06:58-07:14  **SIGNOFF PASS fdec_lane**, 29 passed, record written
+                                 (excerpt in ``lane_signoff_f02c213.txt``)
+Top, record         06:17-07:08  **SIGNOFF OPEN fdec**, 29 passed, drc open only on the six
+                                 'tool:' rows of the density windows that the notch cuts,
+                                 record written (excerpt in ``top_signoff_f02c213.txt``)
+Top, extra rules    06:59-07:24  PASS drc, 3 of 3 items, 1,465 s: no marker in any of the
+                                 kit's 862 rules (density left to the run above)
+Lane, release       07:19-07:38  **SIGNOFF PASS fdec_lane**, 30 passed, record compared
+                                 within 2% (excerpt in ``lane_release_f02c213.txt``)
+Top, release        07:02-07:49  **SIGNOFF FAIL fdec**, 30 passed, drc failed on the six
+                                 density window rules alone; record compared with the new
+                                 rows (excerpt in ``top_release_f02c213.txt``)
+==================  ===========  ==========================================================
 
 The six 'tool:' rows were tried again and failed on the same 13 windows as
 in every run since release 1.0:
@@ -142,31 +151,37 @@ all 31 in its place; the verification plan gives its verdict.
 
 ``make checks`` passed every check, with the figures below.
 
-===================  ==================================================================
-Check                Result
-===================  ==================================================================
-check-scan-lane,     Every chain shifted with the slow corner's delays without a wrong
-check-scan-top       bit, with the reset ports high and held low (chain 16: 921
-                     registers)
-check-reset-x        No output or lane handshake unknown after reset, at zero delay
-                     and with the routed delays
-check-divider        65 of 65 cases at zero delay and at the slow and fast corners
-check-flat-timing    func setup +2.222 ns (slow), hold +0.106 ns (fast); shift
-                     setup +6.929 ns (slow), hold +0.106 ns (fast)
-check-crossings      Latest register 3.919 ns after the clk_sym pin (slow); skew of a
-                     clock across the regions up to 0.502 ns, worst crossing 0.483 ns;
-                     12 root paths as listed exceptions
-check-antenna        0 markers with the stricter deck; its probes failed as planned
-check-equiv-top      Routed top netlist equivalent to the RTL
-check-lef-outline    Both abstracts pass; the four faulty copies fail
-check-liberty-top    Every port within 0.15 ns of the flat top at both corners
-check-window-density Every window inside the outline passes, lowest 28.59%
-check-fill-bound     No negative slack with or without grounded fill; setup cost at
-                     most 24 ps at the top and 97 ps in the lane
-===================  ==================================================================
+====================  ==================================================================
+Check                 Result
+====================  ==================================================================
+check-scan-lane,      Every chain shifted with the slow corner's delays without a wrong
+check-scan-top        bit, with the reset ports high and held low (chain 16: 921
+                      registers)
+check-reset-x         No output or lane handshake unknown after reset, at zero delay
+                      and with the routed delays
+check-divider         65 of 65 cases at zero delay and at the slow and fast corners
+check-flat-timing     func setup +2.222 ns (slow), hold +0.106 ns (fast); shift
+                      setup +6.929 ns (slow), hold +0.106 ns (fast)
+check-crossings       Latest register 3.919 ns after the clk_sym pin (slow); skew of a
+                      clock across the regions up to 0.502 ns, worst crossing 0.483 ns;
+                      12 root paths as listed exceptions
+check-antenna         0 markers with the stricter deck; its probes failed as planned
+check-equiv-top       Routed top netlist equivalent to the RTL
+check-lef-outline     Both abstracts pass; the four faulty copies fail
+check-liberty-top     Every port within 0.15 ns of the flat top at both corners
+check-window-density  Every window inside the outline passes, lowest 28.59%
+check-fill-bound      No negative slack with or without grounded fill; setup cost at
+                      most 24 ps at the top and 97 ps in the lane
+====================  ==================================================================
+
+A release run holds every item to its bar and allows no open item, so the
+six 'tool:' rows that leave the top's ordinary run OPEN fail it. Every other
+check of the top passed in it.
 
 ``make ci`` passed in CI's environment on a clean clone of a13379c in 8
-minutes 10 seconds, beside the top's sign-off and the project's checks.
+minutes 10 seconds, beside the top's sign-off and the project's checks, and
+on a clean clone of d68f37e, which holds the records, in 7 minutes 13
+seconds beside the top's release run.
 
 4. Figures against Release 1.2
 ==============================

@@ -71,7 +71,7 @@ layout byte for byte (record `runs/release13.rst`).
 | Routed top netlist against the RTL | equivalent | equivalent | checks, f02c213 |
 | Hand-off abstract: L outline, notch free | no shape in the notch | passes; four faulty copies fail | checks, f02c213 |
 | Top timing model against the flat top | within 2% of the period | within 0.15 ns at both corners | checks, f02c213 |
-| `make ci` | under 20 minutes | 8.2 minutes in CI's environment on a clean clone of a13379c, beside the top's sign-off and the project's checks | clean clone of a13379c |
+| `make ci` | under 20 minutes | 7.2 minutes in CI's environment on a clean clone of d68f37e, beside the top's release run (8.2 minutes on a13379c beside the top's sign-off and the project's checks) | clean clone of d68f37e |
 
 ## Closed
 
@@ -187,6 +187,9 @@ in test (integration notes, Equalizer Interface and Test).
 | `signoff run signoff/fdec_lane.toml --record` | SIGNOFF PASS (29 passed); its `--record` gave the `fdec_lane` rows | `runs/lane_signoff_f02c213.txt` |
 | `signoff run runs/config/fdec_extra_rules.toml --only drc` | PASS drc: no marker in any of the kit's 862 rules at the top | `runs/release13.rst` |
 | `make floorplan-report handoff checks` | every check passed | `runs/release13.rst` |
+| `signoff run --release`, lane | SIGNOFF PASS (30 passed, record compared within 2%) | `runs/lane_release_f02c213.txt` |
+| `signoff run --release`, top | SIGNOFF FAIL (30 passed, record compared; drc fails on the six 'tool:' items alone, since a release allows no open item) | `runs/top_release_f02c213.txt` |
+| `make ci` on a clean clone of d68f37e | passed in 7.2 minutes in CI's environment | `runs/release13.rst` |
 
 ## Repository
 
