@@ -72,6 +72,8 @@ release13                 top     f02c213     sign-off (OPEN)     +2.263     0.0
 release13, extra rules    top     f02c213     DRC, extra rules    n/a        n/a                      0            n/a
 release13, release        lane    f02c213     release (PASS)      +0.925     0.000     +0.103    0    0            313,410
 release13, release        top     f02c213     release (FAIL)      +2.263     0.000     +0.104    0    0            426,471
+release13, make signoff   lane    90bfcbc     sign-off (PASS)     +0.925     0.000     +0.103    0    0            313,410
+release13, make signoff   top     90bfcbc     sign-off (OPEN)     +2.263     0.000     +0.104    0    0            426,471
 ========================  ======  ==========  ==================  =========  ========  ========  ===  ===========  ==================================
 
 The records are:
@@ -148,8 +150,9 @@ The records are:
   inactive in test, each with the test that failed before it; both levels
   rebuilt byte for byte on a clean clone, their sign-off and the project's
   checks on the project's build, the kit's extra rules on the top, and the
-  release runs (excerpts in ``lane_signoff_f02c213.txt``,
-  ``top_signoff_f02c213.txt``, ``lane_release_f02c213.txt`` and
+  release runs, and ``make signoff`` of 90bfcbc from a clean checkout
+  (excerpts in ``lane_signoff_f02c213.txt``,
+  ``top_signoff_f02c213.txt``, ``top_signoff_so_90bfcbc.txt``, ``lane_release_f02c213.txt`` and
   ``top_release_f02c213.txt``, crossing report in
   ``crossings_f02c213.txt``, divider reset tables in
   ``divider_reset_f02c213.txt``). The ``fdec_eco1`` rows of

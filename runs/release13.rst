@@ -238,6 +238,15 @@ is 2 ps over the project's own target of 0.50 ns, which is listed as open.
   target of 0.50 ns by 2 ps, and the flow was not changed for it.
 * The lane's extra DRC rules were not run again, since its layout is that
   of 0de1211, on which they passed (record top_drc, section 7).
-* ``make signoff`` was not run as one command on a clean clone. Its parts
-  were run on the project's build as listed, and the clean clone of 39b9ee3
-  rebuilt both layouts byte for byte.
+
+6. make signoff on a Clean Clone
+================================
+
+``make signoff`` ran as one command on a clean clone of 90bfcbc, which
+holds these records, with an empty build folder and the default THREADS=4,
+from 07:50 to 08:58 UTC, and ended with exit 0. Both levels' DEF and GDS
+equal those of section 2. Every project check passed, with the figures of
+section 3. The lane gave SIGNOFF PASS (30 passed) and the top SIGNOFF OPEN
+(30 passed, drc open on the six 'tool:' rows alone), each with its record
+compared with ``runs/signoff.csv`` within 2% and the same figures as the
+runs above (excerpt in ``top_signoff_so_90bfcbc.txt``).

@@ -190,6 +190,7 @@ in test (integration notes, Equalizer Interface and Test).
 | `signoff run --release`, lane | SIGNOFF PASS (30 passed, record compared within 2%) | `runs/lane_release_f02c213.txt` |
 | `signoff run --release`, top | SIGNOFF FAIL (30 passed, record compared; drc fails on the six 'tool:' items alone, since a release allows no open item) | `runs/top_release_f02c213.txt` |
 | `make ci` on a clean clone of d68f37e | passed in 7.2 minutes in CI's environment | `runs/release13.rst` |
+| `make signoff` on a clean clone of 90bfcbc | exit 0 in 68 minutes: the same DEF and GDS of both levels, every project check passed, lane SIGNOFF PASS (30 passed), top SIGNOFF OPEN (30 passed, record compared; drc open on the six 'tool:' items alone), the same figures | `runs/release13.rst`, `runs/top_signoff_so_90bfcbc.txt` |
 
 ## Repository
 
